@@ -1,0 +1,254 @@
+FlexO-x Ethernet receive demapper
+=================================
+
+The demapper receives four FlexO instances from the FEC decoder on its west side, finds frame and multiframe lock on each, removes the skew between them, demaps the 400GbE client from the GMP payload, reverses the 256b/257b transcoding and deals the resulting 66b blocks into the 16 PCS lanes of 400GBASE-R for the client FEC encoder on its east side. A 16-bit register ring on the north side reads status and counters. The block is one flat level, ``demapper``, with 16 SRAM macros, clocked at 1.074 GHz.
+
+Ports and registers are listed in :doc:`interface`. This document fixes the function, the formats and the derived sizes, and describes the floorplan and clocking.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - ``line_clk``
+     - 931 ps (60.14 GBd divided by 56, 1.074 GHz)
+     - whole data path, counters, SRAMs
+   * - ``ring_clk``
+     - 5.0 ns, asynchronous to ``line_clk``
+     - ring node and counter shadow
+   * - both, in scan shift
+     - 10 ns
+     - scan chains
+
+Each clock has an active-low reset, ``line_rst_n`` and ``ring_rst_n``. A reset synchronizer per domain asserts asynchronously and releases after two edges of its own clock. All other flip-flops have a synchronous reset or none, because no scan flip-flop of the library has an asynchronous reset. The reset effects of one domain alone are given under `Reset of one domain`_.
+
+Input frame
+-----------
+
+Each instance delivers the FlexO frame of ITU-T G.709.1, clause 8.1 (frame structure), after FEC removal: 5,140 words of 128 bits. Bit 127 of ``rx_dataN`` is the first bit in transmission order, and ``rx_valid[N]`` qualifies the word. Words arrive at no fixed phase to the bus, so a frame starts at any bit of a word. Eight frames form a multiframe (clause 8.2, multi-frame structure).
+
+.. list-table:: Frame layout, in aligned 128-bit words
+   :header-rows: 1
+
+   * - words
+     - content
+   * - 0
+     - first 128 bits of the alignment marker, equal to ``MARKER`` in every frame and instance
+   * - 1 to 7, upper half of 8
+     - rest of the alignment marker area (not checked)
+   * - lower half of 8, 9
+     - pad (not checked)
+   * - 10 to 19
+     - overhead, 1,280 bits
+   * - 20 to 5139
+     - payload, 5,120 words
+
+``MARKER`` is ``128'h23943575177bd4b0beb93c7aba81a7d2``. It stands in for the lane alignment markers of G.709.1, clause 9.1. No shift of it by 1 to 127 bits agrees with itself in more than 68% of the overlapping bits.
+
+.. list-table:: Overhead fields used by the demapper
+   :header-rows: 1
+
+   * - field
+     - place
+     - meaning
+   * - MFAS
+     - word 10, bits 127:120, every instance
+     - multiframe alignment signal (G.709.1, clause 9.2.1), plus one each frame; its three low bits number the frame in the multiframe
+   * - JC
+     - word 11, bits 127:103, instance 0
+     - justification control for the next frame: count ``C`` (bits 127:113), increment flag ``II`` (bit 112), decrement flag ``DI`` (bit 111), CRC-8 (bits 110:103)
+   * - PHASE
+     - word 11, bits 95:78, instance 0
+     - in frame 0 of a multiframe only: 257b phase of frame 1's data (bits 95:87) and its bitwise complement (bits 86:78)
+
+All other overhead bits are ignored. The CRC-8 has the generator x^8 + x^3 + x^2 + 1, is computed over the 17 bits from bit 127 to bit 111 in that order with the register cleared at the start, and is sent with its most significant bit in bit 110. As an example, ``C`` = 19,538 with both flags clear gives the CRC 0x9F (each step shifts the register left by one and XORs 0x0D into it when the bit leaving the top differs from the input bit).
+
+Frame and multiframe lock
+-------------------------
+
+Each instance is locked on its own. The last two valid words form a 256-bit window, the older word above. Candidate offset *k* (0 to 127) is the 128-bit slice of the window whose first bit is bit 255 - *k*. The marker is found at offset *k* when that slice equals ``MARKER`` exactly.
+
+Search
+   Offsets are tested in groups of ``CANDIDATES`` (planned 16, a parameter from 8 to 32 that divides 128). Group *g* holds offsets *g* x ``CANDIDATES`` to (*g* + 1) x ``CANDIDATES`` - 1. The tested group is compared on every valid word and advances to the next group, cyclically, after 5,140 valid words without a match. When several offsets of a group match at once, the lowest is taken.
+Confirm
+   A match at offset *k* must be found again at offset *k* exactly 5,140 and 10,280 valid words later. A miss at either point returns to search in the same group with a new count of 5,140 words.
+Locked
+   Frame lock is declared at the second confirmation, and the word that held the marker is frame word 0. The marker is then checked at every frame word 0. Three consecutive misses drop frame lock and multiframe lock, count one lock loss and restart the search at group 0.
+
+Every offset is tested within 128 / ``CANDIDATES`` frames, so the worst case from the first valid word to frame lock is 128 / ``CANDIDATES`` + 2 frames: 10 at 16 candidates and 18 at 8.
+
+Multiframe lock is taken from MFAS while frame lock is held. It is declared at frame word 10 when MFAS equals the previous frame's MFAS plus one (modulo 256). While it is held, the next MFAS is predicted at every frame word 0, and two consecutive frames whose MFAS differs from the prediction drop multiframe lock. The aligned word leaves the unit with its frame word number (0 to 5139) and, under multiframe lock, the frame's MFAS.
+
+Deskew
+------
+
+Each instance owns a circular buffer of 256 words of 128 bits, made of four 128 x 64 SRAMs (two wide, two deep). The buffers share one control:
+
+Idle
+   Nothing is written. When all four instances hold multiframe lock, the control enters align.
+Align
+   Each instance writes its aligned words from the next frame word 0 whose MFAS has its three low bits at zero, starting at address 0, and records that MFAS. When all four have started, the four recorded values are compared. If they differ, the attempt is dropped and align restarts without counting. Otherwise the control enters run and records the skew of each instance, the number of words it had stored when the last instance stored its first.
+Run
+   One merged word of 512 bits (instance 0 in bits 511:384) is read on every cycle in which all four buffers hold an unread word. A write into a buffer that already holds 256 unread words is an overflow: the control counts it and returns to align.
+
+Losing multiframe lock on any instance returns the control to idle. Overflow is counted only in run, where all four instances hold multiframe lock, so one instance that loses lock does not make the others count overflows. Every return to align or idle flushes the data path behind the buffers (overhead and GMP, compaction, gearbox and lane distribution), which then waits for a new frame 0.
+
+200 ns of skew is 215 line cycles. At the nominal 76.8% of valid cycles that is 165 words, so the 256-word buffer leaves 91 words for the read and write pipeline and for short-term differences in the valid patterns.
+
+Justification and GMP
+---------------------
+
+The payload of a frame is 4 x 5,120 = 20,480 words of 128 bits, numbered *p* = 1 to 20,480 in merged order: frame word 20 of instances 0 to 3, then frame word 21, and so on. With the justification count *C* of the frame, word *p* is data when (*p* x *C*) mod 20,480 < *C*, and stuff otherwise (ITU-T G.709, Annex D, generic mapping procedure, with 16-byte words). The nominal 400GbE client, 400 Gbit/s x 257/256 in 257b form, gives *C* of about 19,540.
+
+The count for frame *t* + 1 comes from frame *t*'s JC field, taken after the error check and increment and decrement rules of G.709 Annex D, in this form:
+
+.. list-table::
+   :header-rows: 1
+
+   * - JC field
+     - count for the next frame
+     - error counted
+   * - CRC-8 wrong
+     - unchanged
+     - yes
+   * - ``II`` and ``DI`` both set
+     - unchanged
+     - yes
+   * - ``II`` set
+     - current count plus one; unchanged if that exceeds 20,480 or no count is held
+     - only when unchanged
+   * - ``DI`` set
+     - current count minus one; unchanged if it is zero or no count is held
+     - only when unchanged
+   * - neither flag, ``C`` at most 20,480
+     - ``C``
+     - no
+   * - neither flag, ``C`` above 20,480
+     - unchanged
+     - yes
+
+After a flush no count is held, so the payload of the first frame read is discarded whole, and data flows from frame 1 of the multiframe on. A frame whose count is not held is discarded.
+
+Compaction and gearbox
+----------------------
+
+The data words of each merged word are packed in payload order into a chunk of 0 to 4 words, passed on at once with its length. The data bits of a frame, in order, form the 257b stream.
+
+The gearbox cuts every complete 257-bit block at once, zero, one or two per cycle, and keeps the rest as residue. A frame's data is not a whole number of blocks (19,540 words are 254 bits past a multiple of 514), so the block boundary moves from frame to frame. PHASE gives the number of bits, 0 to 256, from the first data bit of frame 1 of the multiframe to the first block that starts in it. A PHASE field whose two halves are not complements, or whose value exceeds 256, is ignored.
+
+- Start: after a flush, the gearbox waits for a valid PHASE in frame 0, drops that many bits at the start of frame 1's data and cuts blocks from there.
+- Check: at the start of frame 1's data in each later multiframe, the running phase (257 minus the residue, modulo 257) is compared with a valid PHASE. On a mismatch a phase error is counted, the residue is dropped and the gearbox starts again at once with the new value.
+- Loss: blocks are counted in windows of 32. A window with 8 or more bad blocks (defined under `Transcode reversal`_) counts a phase error, flushes the gearbox and makes it wait for the next valid PHASE.
+
+Transcode reversal
+------------------
+
+Two transcoders expand the blocks of a cycle into four 66b blocks each, by the 256b/257b transcoding of IEEE 802.3, subclause 91.5.2.5, which clause 119 also uses. Bit *t0* is the first bit of the 257b block.
+
+- *t0* = 1: all four blocks are data. Block *j* takes bits *t*\ (1 + 64 *j*) to *t*\ (64 + 64 *j*) as payload bits 0 to 63.
+- *t0* = 0: bits *t1* to *t4* are the block kinds of blocks 0 to 3 (1 data, 0 control). The 252 bits from *t5* on fill the four payloads in order, except that the first control block takes only payload bits 0 to 3 and 8 to 63. Its bits 4 to 7 are restored from bits 0 to 3 by the table below.
+
+.. list-table:: Block types of the first control block
+   :header-rows: 1
+
+   * - bits 0 to 3 (hex)
+     - 0xE
+     - 0x8
+     - 0xB
+     - 0x7
+     - 0x9
+     - 0xA
+     - 0x4
+     - 0xC
+     - 0x2
+     - 0x1
+     - 0xF
+   * - block type
+     - 0x1E
+     - 0x78
+     - 0x4B
+     - 0x87
+     - 0x99
+     - 0xAA
+     - 0xB4
+     - 0xCC
+     - 0xD2
+     - 0xE1
+     - 0xFF
+
+A block is bad when *t0* = 0 and *t1* to *t4* are all 1, or when the first control block's bits 0 to 3 are not in the table. A bad block yields four error blocks: control blocks of type 0x1E whose eight characters are the error character 0x1E, which is payload ``64'h3c78f1e3c78f1e1e`` with bit 0 the first bit. Other control blocks pass unchecked.
+
+On the output bus a 66b block is 66 bits with bit 0 first: bits 1:0 are the sync header (``2'b10``, that is bit 0 low, for data and ``2'b01`` for control) and bits 65:2 the payload, payload bit 0 in bit 2.
+
+Lane distribution and markers
+-----------------------------
+
+Each 257b block gives a group of four 66b blocks. Groups are dealt in turn to lanes 0 to 3, 4 to 7, 8 to 11 and 12 to 15, in the manner of the block distribution of IEEE 802.3, clause 82. The first group of a cycle leaves in slots 0 to 3 with ``pcs_valid[0]``, a second in slots 4 to 7 with ``pcs_valid[1]``, and ``pcs_valid[1]`` is never set without ``pcs_valid[0]``. Slot *s* of a group dealt to lanes *4g* to *4g* + 3 carries lane number *4g* + (*s* mod 4).
+
+The alignment markers that the mapper removed are inserted again as one marker group of 16 blocks, lanes 0 to 15, ahead of the first data group after every flush and then after every 163,840 data groups (655,360 66b blocks), the spacing of IEEE 802.3, subclause 119.2.4.4. A marker block is a control block with a zero payload and its ``pcs_marker`` bit set. The encoder fills in the marker content. The marker group leaves as four groups in two cycles, and a queue of eight groups holds the data that arrives meanwhile. The data rate is at most 512 x 5,120 / 5,140 = 510 bits a cycle, below two groups (514 bits), so the queue empties between marker groups and never overflows.
+
+A half whose ``pcs_valid`` bit is low holds the values it last carried. After reset they are zero.
+
+Latency
+-------
+
+A 66b block can leave only when its whole 257b block has arrived, and that block can lie in a word that follows the next frame's overhead or stuff words. The latency of a block is therefore counted from the edge of ``line_clk`` that captures, at the west pins, the last input word that the block needs, taken over all four instances (the latest instance), to the edge after which the block is present on the east pins. It is at most 24 line cycles, the chip's latency budget. The overhead adds no latency under this reading, and the testbench reports separately how many cycles the overhead and stuff words add in the worst case.
+
+.. list-table:: Pipeline
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - cycles
+   * - input capture
+     - ``frame_lock``
+     - 1
+   * - alignment shift
+     - ``frame_lock``
+     - 1
+   * - deskew write register
+     - ``deskew``
+     - 1
+   * - SRAM write, read, read register
+     - ``deskew``
+     - 3
+   * - merge, overhead removal, data or stuff mark
+     - ``overhead_gmp``
+     - 2
+   * - compaction
+     - ``compactor``
+     - 2
+   * - 257b gearbox
+     - ``gearbox``
+     - 3
+   * - transcode reversal
+     - ``transcoder``
+     - 1
+   * - lane distribution, marker insertion, output register
+     - ``lane_distributor``
+     - 2
+   * - register stages
+     -
+     - 16
+   * - waits: input gap before the completing word (1), marker group ahead (2)
+     -
+     - 3
+   * - planned worst case
+     -
+     - 19
+
+Reset of one domain
+-------------------
+
+A line reset alone clears the whole data path, the lock state and every counter. While it lasts the west inputs are ignored and ``pcs_valid`` is low. The ring keeps running: reads return the shadow values taken before the reset, and the status register shows the line domain in reset and the shadow stale until the first snapshot after release. After release the block searches for lock from the start.
+
+A ring reset alone clears the ring node, its scratch register and the shadow. While it lasts ``ring_out_valid`` is low and ring inputs are dropped. After release the node drops every word until the first header word, and the first snapshot refills the shadow. The line domain is not disturbed.
+
+Test
+----
+
+Every flip-flop except those of the two reset synchronizers is scanned in eight chains, seven on ``line_clk`` and one on ``ring_clk``, of scan flip-flops with an inverting output, stitched by placement. ``test_mode`` holds both reset synchronizers transparent, so the reset pins control the reset directly. Clock gates pass the clock while ``scan_en`` is high. In shift mode both clocks run at 10 ns.
