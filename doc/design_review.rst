@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported the faults that a case could show. The plan was then fixed. The table keeps each finding, the change made, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A gearbox that cut only pairs of blocks (514 bits) held a complete block across the next frame's 20 overhead words whenever a frame's data ended one block past a pair, about every other frame. That block then waited about 26 cycles, for a latency of 39 to 45 cycles against 24.
+     - serious
+     - The gearbox cuts every complete block at once, zero, one or two a cycle. The compactor passes each chunk on at once with its length, and the east bus has one valid bit for each half.
+     - Bench ``workload``: latency of every block of a whole multiframe against 24 cycles, including a frame that ends on a one-block residue.
+   * - R2
+     - Nothing gave the 257b phase when reading started, and a frame's data is not a whole number of blocks, so the phase changes from multiframe to multiframe. A corrupted justification count shifted the phase for good while lock and deskew stayed up.
+     - serious
+     - The PHASE field in frame 0 of every multiframe gives the boundary in frame 1. The gearbox starts from it, checks its running phase against it every multiframe and restarts on a mismatch or on a window with too many bad blocks. The count is taken with the CRC and the increment and decrement rules.
+     - Bench ``justification`` (corrupted count), ``phase_field`` (corrupted and wrong PHASE), ``workload`` (start on several multiframes).
+   * - R3
+     - Clock gates enabled by the stage valid stayed closed while the reset cleared the valids, so residue, fill levels and pointers behind them never saw the synchronous reset and stayed unknown after power-up.
+     - serious
+     - Every gate's enable includes the domain's synchronized reset. Pointers, counters and state machines are on ungated clocks.
+     - Bench ``line_reset`` (reset in mid-traffic with data in flight), the four-state simulation after reset, and gate-level simulation from random starts in sign-off.
+   * - R4
+     - Ring words were told apart by position alone. A ring reset between a forwarded header and its data word swapped header and data for every later pair, and a data word could execute as a header in another node.
+     - serious
+     - Header flag on the ring in both directions. A node in reset drives no valid and, after release, drops words until a header.
+     - Bench ``ring_reset`` (reset between header and data, header in the first cycle after release).
+   * - R5
+     - A read that crossed to the line domain and back took 3 to 6 ring cycles and missed its data slot, back-to-back reads collided, and no answer came during a line reset.
+     - serious
+     - A continuous handshake copies all counters into ring-domain shadow registers. Reads are served from the shadow in their own slot, a status bit marks a line reset or a stale shadow, and reading a low half holds the high half.
+     - Bench ``ring_access`` (back-to-back reads and writes, low and high halves) and ``line_reset`` (reads during the reset and in the first cycle after it).
+   * - R6
+     - One instance that lost lock stopped the common read, and the other three buffers then overflowed and counted overflows with no real skew. After relock, old residue was put in front of the new stream.
+     - serious
+     - Overflow counts only in run, where all four hold multiframe lock. Every return to align or idle flushes everything downstream, and the gearbox waits for a new PHASE.
+     - Bench ``lock_loss`` (one instance loses and regains lock in mid-traffic, ``OVERFLOW`` unchanged, output resumes with a marker group).
+   * - R7
+     - The pipeline table counted registers only. The gap before the input word that completes an aligned word and a marker group ahead of a block add up to 3 cycles, so the stated reserve of 5 was about 2.
+     - serious
+     - The waits are in the table, and the register stages were cut to 16, for 19 of 24 cycles planned.
+     - Bench ``workload``: worst latency printed as ``FIGURE latency_cycles`` and held to 24 by a goal of the sign-off configuration.
+   * - R8
+     - The die was sized at 0.1 um2 a cell, but about 10,000 scan flip-flops alone take 3,600 um2, so 50,000 cells filled about 69% of the planned free area instead of 48%.
+     - serious
+     - The die is sized from the first synthesis's cell area at 48% of the area free of macros and halos, and each region from its units.
+     - Trial synthesis cell area per unit, and the floorplan check on the placed design.
+   * - R9
+     - About 1,000 gearbox wires and the lane logic cross any cut of a 33 um east region, near or over all its vertical tracks before local nets and the grid.
+     - serious
+     - East region about 60 um wide, gearbox and lane logic in columns side by side, no M5 straps across it.
+     - Global-route congestion map of the trial placement.
+   * - R10
+     - About 80 mW in 0.017 mm2 is about 4.6 W/mm2. A sparse M5 ladder and a plain M8 and M9 grid fed at bumps 50 um apart drop 4 to 8%, against 3%.
+     - serious
+     - Dense M8 and M9 mesh, M5 straps over the macro rows crossing every macro supply pin, feed points every 50 um on M9, straps sized from the first routed power.
+     - Sign-off ``ir`` with the feed points in the configuration, at the first full pass.
+   * - R11
+     - The north macro row covers the middle of the north edge, leaving no room there for the ring node, the reset synchronizers and the clock root.
+     - minor
+     - They sit in the central band below the north row, and their north pins are routed over the macros on M5 to M7.
+     - Floorplan script and layout picture.
+   * - R12
+     - In the ECO's ``func_eco`` mode the locked ``func`` port entries do not match, so reset and test ports have no budget.
+     - minor
+     - The ECO configuration adds ``func_eco`` entries, named groups first and then a catch-all at 50% in and 55% out.
+     - ``signoff run`` of the ECO configuration, check ``sdc``.
+   * - R13
+     - A claim that a named port entry may only tighten a catch-all entry, so that the catch-all must be the loosest.
+     - minor
+     - No change. That rule covers an entry whose name and modes are both catch-alls. The locked catch-all entries carry modes, so entries bind in order and the last ``func`` entry holds the data buses' budgets, and the limits file validates.
+     - ``signoff validate`` of the limits and the ``sdc`` check of the first full pass.
