@@ -1,0 +1,24 @@
+CONFIG ?= signoff/demapper.toml
+THREADS ?= 3
+
+.PHONY: all
+all: synth
+
+# synthesis, equivalence and four-state simulation
+include tools/synth.mk
+
+# floorplan, placement and routing
+-include tools/pnr.mk
+
+# sign-off
+EARLY_INPUT ?= build/synth/demapper.v
+
+.PHONY: bench signoff early
+bench:
+	signoff run $(CONFIG) -j $(THREADS) --only design,bench
+
+signoff:
+	signoff run $(CONFIG) -j $(THREADS)
+
+early:
+	signoff run $(CONFIG) -j $(THREADS) --early $(EARLY_INPUT)
