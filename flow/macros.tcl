@@ -39,9 +39,14 @@ proc snap {value pitch offset} {
 proc place_row {groups instances x y channel} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach instance $instances {
+    # the two depth banks of one bit half face each other, so that they
+    # share the half's write data and read mux in their channel
     set named {}
     foreach inst [dict get $groups $instance] {
-      lappend named [list [$inst getName] $inst]
+      if {![regexp {g_bank\\?\[(\d+)\\?\].*g_half\\?\[(\d+)\\?\]} [$inst getName] -> bank half]} {
+        utl::error FLW 814 "macro plan: no bank and half in [$inst getName]"
+      }
+      lappend named [list "$half.$bank" $inst]
     }
     set macros {}
     foreach pair [lsort -dictionary -index 0 $named] {

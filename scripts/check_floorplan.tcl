@@ -53,6 +53,14 @@ result min_routing_layer [expr {[setting MIN_ROUTING_LAYER] in {M1 M2}}] "[setti
 result threads [expr {[setting NUM_CORES] eq "8"}] "NUM_CORES [setting NUM_CORES]"
 
 # macros: two rows of four facing pairs, upright, fixed
+proc same_half_other_bank {first second} {
+  set pattern {\[(\d+)\\?\].*g_bank\\?\[(\d+)\\?\].*g_half\\?\[(\d+)\\?\]}
+  if {![regexp $pattern $first -> instance_a bank_a half_a] || ![regexp $pattern $second -> instance_b bank_b half_b]} {
+    return 0
+  }
+  return [expr {$instance_a == $instance_b && $half_a == $half_b && $bank_a != $bank_b}]
+}
+
 set halo_x [setting MACRO_ROWS_HALO_X]
 set halo_y [setting MACRO_ROWS_HALO_Y]
 set core [$block getCoreArea]
@@ -96,6 +104,8 @@ foreach macro $macros {
     }
     if {$right eq "" || [$right getOrient] ne "R0" || [um $gap] < 2 * $halo_x + 1.0} {
       lappend wrong "$name has no facing macro across a pin channel"
+    } elseif {![same_half_other_bank $name [$right getName]]} {
+      lappend wrong "$name faces [$right getName], not the other bank of its half"
     }
   }
 }
