@@ -22,3 +22,8 @@ signoff:
 
 early:
 	signoff run $(CONFIG) -j $(THREADS) --early $(EARLY_INPUT)
+
+# landing checks, as CI runs them
+.PHONY: check
+check:
+	scripts/ci_checks.sh

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# runs every landing check in turn and ends with one line of counts
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-12}
+config=signoff/demapper.toml
+placed=build/pnr/results/asap7/demapper/base
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "--- $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# rtl, testbench and mutants
+step function signoff run $config --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci-function
+
+# synthesis, floorplan, grid, scan and global placement with the flow's checks
+step placement make pnr-ci
+
+# placed netlist with scan against the rtl
+step equivalence make eqcheck EQ_NETLIST=$placed/3_place.v EQ_SCAN=1
+
+# constraints and taps on the placed layout
+step early signoff run $config --early $placed/3_place.def -j "$jobs" --out build/signoff/ci-early
+
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
