@@ -81,7 +81,7 @@ Every data input is captured by a flip-flop with no logic in front of it, and ev
 Reset timing
 ------------
 
-Each reset pin asserts its domain at once and releases it at the second rising edge of the domain's clock after the pin rises. The ports of that domain take their first transfer at the edge after that, the third edge after the pin rises. Outputs of a domain in reset are low from the first edge of its clock after the pin falls.
+Each reset pin asserts its domain at once and releases it at the second rising edge of the domain's clock after the pin rises. The ports of that domain take their first transfer at the edge after that, the third edge after the pin rises. Outputs of a domain in reset are low from the third rising edge of its clock after the pin falls at the latest, and stay low until the domain leaves reset.
 
 East bus
 --------
@@ -119,7 +119,7 @@ Every valid word leaves on ``ring_out`` exactly two ``ring_clk`` cycles after it
 Registers
 ---------
 
-Status and counters belong to the line domain. A handshake runs continuously and copies a snapshot of all of them into shadow registers in the ring domain, about every 30 ns. Reads are answered from the shadow in the transaction's own data slot. The value read is one that the line-domain register held at some line cycle within the 16 ``ring_clk`` cycles before the header word was sampled, unless the shadow is stale.
+Status and counters belong to the line domain. A handshake runs continuously and copies a snapshot of all of them into shadow registers in the ring domain, about every three ``ring_clk`` cycles. Reads are answered from the shadow in the transaction's own data slot. The value read is one that the line-domain register held at some line cycle within the 16 ``ring_clk`` cycles before the header word was sampled, unless the shadow is stale.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ Status and counters belong to the line domain. A handshake runs continuously and
      - read
      - 66b error blocks made by the transcoders, 32 bits
 
-Counters start at zero after a line reset and saturate at all ones. In ``LOCKn`` the offset is valid while bit 15 is set, and it is the slice offset *k* of :doc:`spec`. ``STATUS`` bits 2 and 3 and the ``LOCKn``, ``SKEWn``, ``JCOUNT`` and ``PHASE`` registers come through the snapshot too. ``STATUS`` bit 0 comes through a two-flop synchronizer, and bit 1 is set while bit 0 is, from a ring reset until the first snapshot, and whenever no snapshot has arrived for 16 ``ring_clk`` cycles.
+Counters start at zero after a line reset and saturate at all ones. In ``LOCKn`` the offset is valid while bit 15 is set, and it is the slice offset *k* of :doc:`spec`. ``STATUS`` bits 2 and 3 and the ``LOCKn``, ``SKEWn``, ``JCOUNT`` and ``PHASE`` registers come through the snapshot too. ``STATUS`` bit 0 comes through a two-flop synchronizer, and bit 1 is set while bit 0 is, from a ring reset until the first snapshot, and whenever no snapshot has arrived for 13 ``ring_clk`` cycles. A snapshot can wait up to three ring cycles on the line side before it is copied, so a value read while the shadow is not stale is at most 16 cycles old.
 
 Where requests meet
 -------------------

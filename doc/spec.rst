@@ -73,13 +73,13 @@ Frame and multiframe lock
 Each instance is locked on its own. The last two valid words form a 256-bit window, the older word above. Candidate offset *k* (0 to 127) is the 128-bit slice of the window whose first bit is bit 255 - *k*. The marker is found at offset *k* when that slice equals ``MARKER`` exactly.
 
 Search
-   Offsets are tested in groups of ``CANDIDATES`` (planned 16, a parameter from 8 to 32 that divides 128). Group *g* holds offsets *g* x ``CANDIDATES`` to (*g* + 1) x ``CANDIDATES`` - 1. The tested group is compared on every valid word and advances to the next group, cyclically, after 5,140 valid words without a match. When several offsets of a group match at once, the lowest is taken.
+   Offsets are tested in groups of ``CANDIDATES``, a parameter from 8 to 32 that divides 128. It is 32, the value whose trial synthesis came nearest the planned 50,000 cells (see the trial synthesis record in ``runs/``). Group *g* holds offsets *g* x ``CANDIDATES`` to (*g* + 1) x ``CANDIDATES`` - 1. The tested group is compared on every valid word and advances to the next group, cyclically, after 5,140 valid words without a match. When several offsets of a group match at once, the lowest is taken.
 Confirm
    A match at offset *k* must be found again at offset *k* exactly 5,140 and 10,280 valid words later. A miss at either point returns to search in the same group with a new count of 5,140 words.
 Locked
    Frame lock is declared at the second confirmation, and the word that held the marker is frame word 0. The marker is then checked at every frame word 0. Three consecutive misses drop frame lock and multiframe lock, count one lock loss and restart the search at group 0.
 
-Every offset is tested within 128 / ``CANDIDATES`` frames, so the worst case from the first valid word to frame lock is 128 / ``CANDIDATES`` + 2 frames: 10 at 16 candidates and 18 at 8.
+Every offset is tested within 128 / ``CANDIDATES`` frames, so the worst case from the first valid word to frame lock is 128 / ``CANDIDATES`` + 2 frames: 6 at 32 candidates, 10 at 16 and 18 at 8.
 
 Multiframe lock is taken from MFAS while frame lock is held. It is declared at frame word 10 when MFAS equals the previous frame's MFAS plus one (modulo 256). While it is held, the next MFAS is predicted at every frame word 0, and two consecutive frames whose MFAS differs from the prediction drop multiframe lock. The aligned word leaves the unit with its frame word number (0 to 5139) and, under multiframe lock, the frame's MFAS.
 
@@ -142,7 +142,7 @@ The gearbox cuts every complete 257-bit block at once, zero, one or two per cycl
 
 - Start: after a flush, the gearbox waits for a valid PHASE in frame 0, drops that many bits at the start of frame 1's data and cuts blocks from there.
 - Check: at the start of frame 1's data in each later multiframe, the running phase (257 minus the residue, modulo 257) is compared with a valid PHASE. On a mismatch a phase error is counted, the residue is dropped and the gearbox starts again at once with the new value.
-- Loss: blocks are counted in windows of 32. A window with 8 or more bad blocks (defined under `Transcode reversal`_) counts a phase error, flushes the gearbox and makes it wait for the next valid PHASE.
+- Loss: blocks are counted in windows of 32 from each start. A window with 8 or more bad blocks (defined under `Transcode reversal`_) counts a phase error, flushes the gearbox and makes it wait for the next valid PHASE.
 
 Transcode reversal
 ------------------
@@ -189,7 +189,9 @@ Lane distribution and markers
 
 Each 257b block gives a group of four 66b blocks. Groups are dealt in turn to lanes 0 to 3, 4 to 7, 8 to 11 and 12 to 15, in the manner of the block distribution of IEEE 802.3, clause 82. The first group of a cycle leaves in slots 0 to 3 with ``pcs_valid[0]``, a second in slots 4 to 7 with ``pcs_valid[1]``, and ``pcs_valid[1]`` is never set without ``pcs_valid[0]``. Slot *s* of a group dealt to lanes *4g* to *4g* + 3 carries lane number *4g* + (*s* mod 4).
 
-The alignment markers that the mapper removed are inserted again as one marker group of 16 blocks, lanes 0 to 15, ahead of the first data group after every flush and then after every 163,840 data groups (655,360 66b blocks), the spacing of IEEE 802.3, subclause 119.2.4.4. A marker block is a control block with a zero payload and its ``pcs_marker`` bit set. The encoder fills in the marker content. The marker group leaves as four groups in two cycles, and a queue of eight groups holds the data that arrives meanwhile. The data rate is at most 512 x 5,120 / 5,140 = 510 bits a cycle, below two groups (514 bits), so the queue empties between marker groups and never overflows.
+The alignment markers that the mapper removed are inserted again as one marker group of 16 blocks, lanes 0 to 15, ahead of the first data group after every flush of the data path and then after every 163,840 data groups (655,360 66b blocks), the spacing of IEEE 802.3, subclause 119.2.4.4. A marker block is a control block with a zero payload and its ``pcs_marker`` bit set. The encoder fills in the marker content. The marker group leaves as four groups in two cycles, and a queue of eight groups holds the data that arrives meanwhile. The data rate is at most 512 x 5,120 / 5,140 = 510 bits a cycle, below two groups (514 bits), so the queue empties between marker groups and never overflows.
+
+A phase error or a loss of phase restarts the gearbox alone, so lane distribution keeps its lane order and its count towards the next marker group.
 
 A half whose ``pcs_valid`` bit is low holds the values it last carried. After reset they are zero.
 
