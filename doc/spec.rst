@@ -254,3 +254,50 @@ Test
 ----
 
 Every flip-flop except those of the two reset synchronizers is scanned in eight chains, seven on ``line_clk`` and one on ``ring_clk``, of scan flip-flops with an inverting output, stitched by placement. ``test_mode`` holds both reset synchronizers transparent, so the reset pins control the reset directly. Clock gates pass the clock while ``scan_en`` is high. In shift mode both clocks run at 10 ns.
+
+Floorplan
+---------
+
+The block is a flat rectangle of 179.4 by 128.8 um (1.39 to 1, long east to west), fixed from the trial synthesis. Data flows from west to east, and the floorplan follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - content
+   * - west strip
+     - x 1 to 26 um, full height
+     - input flip-flops and the four ``frame_lock`` units in four bands, instance 0 in the north, spilling into the west end of the central band
+   * - north macro row
+     - x 26 to 116 um, top 33.6 um
+     - the eight SRAMs of instances 0 and 1
+   * - south macro row
+     - x 26 to 116 um, bottom 33.6 um
+     - the eight SRAMs of instances 2 and 3
+   * - central band
+     - between the rows, about 58 um high
+     - deskew control and read registers, ``overhead_gmp``, ``compactor``, and ``ring_node`` with the reset synchronizers and the clock root below the north row
+   * - east region
+     - x 117 to 178 um, full height
+     - ``gearbox``, then ``transcoder`` and ``lane_distributor`` in columns side by side, with the output flip-flops by the east pins and toward the south-east
+
+The die size is derived from the standard-cell area of the synthesized netlist, 6,935 um2 at ``CANDIDATES`` = 32. At the specified utilization of 48%, the rows free of macros and halos must offer 14,450 um2. The macros take 4,494 um2, and each has a halo of 1.0 um east and west and 1.62 um north and south. Pairs of macros share a 5.8 um pin channel, and the backs of neighbouring pairs abut. The outline gives 16,990 um2 of free rows, in which the netlist cells take 47.4%, and 49.4% once scan, the ``scan_en`` tree and repair are added. The 1.4 to 1 ratio leaves 58 um between the macro rows, wide enough for the merge of the four read buses, and 62 um for the east region. Any horizontal cut through the gearbox is crossed by about 1,000 long wires, which need about half of the region's vertical M3, M5 and M7 tracks.
+
+Each macro is 8.36 by 33.6 um, with all its pins on M4 along one long side and obstructions up to M4. The macros stand upright, and each facing pair is a mirrored macro (pins on its east side) and an upright one (pins on its west side) across one channel. A pair holds the two depth banks of one 64-bit half of an instance, so the channel carries the half's write data once and holds the read mux that chooses between the banks. M5 to M7 pass over the rows.
+
+Pins are placed by script. The west edge carries ``rx_valid`` and ``rx_data0`` to ``rx_data3`` over its whole length, instance 0 at the north end and bit 127 first in each instance. The east edge carries the ``pcs_*`` bus over its middle two thirds, slot 0 at the north end, each slot with its valid, marker flag, lane number and block bits together. The north edge carries the ring, clocks, resets and test control in its middle, and the scan pins spread along it. Signals use M1 to M7.
+
+Clocking
+--------
+
+``line_clk`` enters at the middle of the north edge, and its root sits in the central band below the north row. The tree is to be built with its wires on M5 and a bounded skew, so that the registers at the ports stay within 30 ps of the mean arrival, as the port budgets assume. Wide data registers are clocked through one clock gate per pipeline stage or queue entry (34 gates), whose enable is the stage's valid or the domain's reset and whose test enable is ``scan_en``.
+
+The SRAM inputs need 50 ps of hold at every corner, and their timing view is typical only, with a 10% derate. The macro branch is to be planned so that the SRAM clock pins are reached about 40 ps before the write registers that feed them, which meets most of that hold by skew, with delay buffers for the rest. The read data leaves the macros 218 ps after the clock (240 ps derated), so the earlier macro clock also gives the read registers room.
+
+``ring_clk`` has a small tree of its own for the 392 flip-flops of the ring node, in the central band near the north pins. The two clocks are asynchronous, and every crossing between them is a listed synchronizer or a qualified transfer with a bounded delay.
+
+Power
+-----
+
+The block draws about 80 mW (48 mW in the 16 SRAMs at 3 mW each and about 30 mW of logic), about 3.5 W/mm2 over the die. The grid has M1 and M2 rails, M7 risers of 0.16 um every 10.8 um that join the rails to the mesh, and an M8 and M9 mesh of 1.6 um straps every 10.8 um. M5 straps of 0.216 um every 4.32 um cover the macro rows and cross every M4 supply pin of the macros. No M5 strap crosses the east region, which keeps its vertical tracks for the gearbox. The static drop limit is 3% per rail for this block, which is its own share of the chip's drop. The analysis feeds each rail at points 50 um apart on M9, which stand for the chip's supply bumps.
