@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Placement runs use ideal clocks at the slow corner with 5% derates and 28 ps of setup uncertainty, so they have no hold figure. Nothing has been routed in detail yet, so no run has a DRC count. Area is the standard-cell area without the 16 macros (4,494 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - global-route overflow (tracks)
+     - DRC
+     - cell area (um2)
+   * - :doc:`trial_synthesis`, ``CANDIDATES`` 8, 16, 32
+     - 2da077e
+     - synthesis
+     - -80, -82, -59 (ideal wires)
+     - -32,527, -20,570, -11,407
+     - n/a
+     - n/a
+     - n/a
+     - 6,802, 6,830, 6,935
+   * - :doc:`trial_placement`, macro pairs by bank
+     - 64ee556
+     - global route
+     - +67.0
+     - 0
+     - n/a
+     - 54 (M6, over the macro rows)
+     - n/a
+     - not kept
+   * - :doc:`trial_placement`, macro pairs by bit half
+     - a6f3556
+     - global route
+     - +85.4
+     - 0
+     - n/a
+     - 1 (M4)
+     - n/a
+     - 8,388
+
+The sign-off figures of whole runs will be kept in ``signoff.csv`` beside this table once the layout is routed.

@@ -1,0 +1,52 @@
+# Thelon-DMAP: FlexO-x Ethernet receive demapper
+
+The demapper takes four FlexO instances from the FEC decoder, locks to each frame and multiframe, removes up to 200 ns of skew between them in 16 SRAM macros, demaps the 400GbE client from the GMP payload, reverses the 256b/257b transcoding and deals the 66b blocks into the 16 PCS lanes of 400GBASE-R, eight blocks a cycle at most. A 16-bit register ring reads its status and counters. It is one flat block in ASAP7, clocked at 1.074 GHz.
+
+<img src="runs/img/placed_half_pairs.png" width="400" alt="trial placement, units coloured">
+
+The block is at trial placement: the RTL, testbench, constraints, floorplan, grid, scan and global placement are in place, and nothing has been routed yet. It is **not signed off**.
+
+## Targets and results
+
+Figures come from commit a6f3556 (placement) and the runs named, all at the slow corner unless stated. Placement uses ideal clocks, and the SRAMs have a typical-only timing view, so slack near them is an estimate.
+
+| target | specification | measured | from |
+|---|---|---|---|
+| line clock | 931 ps, 28 ps setup uncertainty, 5% derate | WNS +85.4 ps, TNS 0 after placement | [trial placement](runs/trial_placement.rst) |
+| hold, SS and FF | no negative slack, 8 ps uncertainty | not run (no clock tree yet) | |
+| cells | about 50,000, at most 100,000 | 47,245 synthesized, 51,887 placed with scan and repair | [trial synthesis](runs/trial_synthesis.rst) |
+| `CANDIDATES` | 8 to 32, nearest 50,000 cells | 32 | [trial synthesis](runs/trial_synthesis.rst) |
+| utilization | 48% of the area free of macros and halos | 47.4% netlist, 49.4% placed | [trial placement](runs/trial_placement.rst) |
+| outline | rectangle about 1.4:1, long east-west | 179.4 x 128.8 um, 1.39:1 | [trial placement](runs/trial_placement.rst) |
+| global-route overflow | none before detailed routing | 1 track on M4 | [trial placement](runs/trial_placement.rst) |
+| SLVT share | at most 35% of cells | 0.8% placed | placed netlist of a6f3556 |
+| throughput | 5.8 66b blocks a cycle or more | 5.83 | bench `workload`, sign-off `bench_blocks_per_cycle` |
+| latency | at most 24 line cycles | 17 | bench `workload`, sign-off `bench_latency_cycles` |
+| west input, east output budgets | 372 ps in, 419 ps out | in the constraints; early sign-off `sdc` passes | CI |
+| layers | signals M1 to M7, power M8 and M9 | as set; checked by the floorplan check | CI |
+| static IR drop | 3% per rail | not run | |
+| mutants | 85% of 30, 70% of 20 in control | 70% and 90% (open, see below) | sign-off `mutants` |
+
+## Status
+
+Closed: the specification, the reference model and a testbench of ten runs that checks every output block; the whole RTL; constraints for `func` and `shift`; synthesis; floorplan, pin placement, macro rows, power grid, scan swap and stitching; placement within the timing target; equivalence of the placed scan netlist with the RTL; early sign-off of the placed layout.
+
+Open: mutants (21 of 30 caught, 26 needed); clock trees, routing, hold, GDS and the whole sign-off run; static IR drop; coverage in CI; the ECO; the hand-off views. Open sign-off items are listed in `signoff/pending`.
+
+## Using the repository
+
+The test command, which CI runs, is
+
+    make check
+
+It runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks, the flow through global placement with its own checks, the equivalence of the placed netlist, and `signoff run --early` on the placed DEF. Other targets are `make synth`, `make place`, `make pnr-pictures`, `make bench` and `make signoff`. Build products go to `build/`.
+
+The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
+
+## Documents
+
+- [Specification](doc/spec.rst): function, formats, latency, floorplan, clocking and power
+- [Interface](doc/interface.rst): ports, ring protocol and registers
+- [Design review](doc/design_review.rst)
+- [Integration notes](doc/integration.rst)
+- [Runs](runs/README.rst)
