@@ -91,7 +91,7 @@ Output values are described in :doc:`spec`, sections on transcode reversal and l
 Ring
 ----
 
-A ring word is valid for one ``ring_clk`` cycle. A transaction is a header word (``header`` high) followed by one data word (``header`` low) in the next valid cycle of the ring; the two may be separated by idle cycles.
+A ring word is valid for one ``ring_clk`` cycle. While ``ring_in_valid`` is low, ``ring_in_header`` and ``ring_in_data`` are ignored, and likewise ``rx_dataN`` while ``rx_valid[N]`` is low. A transaction is a header word (``header`` high) followed by one data word (``header`` low) in the next valid cycle of the ring; the two may be separated by idle cycles.
 
 .. list-table:: Header word
    :header-rows: 1

@@ -77,7 +77,7 @@ Search
 Confirm
    A match at offset *k* must be found again at offset *k* exactly 5,140 and 10,280 valid words later. A miss at either point returns to search in the same group with a new count of 5,140 words.
 Locked
-   Frame lock is declared at the second confirmation, and the word that held the marker is frame word 0. The marker is then checked at every frame word 0. Three consecutive misses drop frame lock and multiframe lock, count one lock loss and restart the search at group 0.
+   Frame lock is declared at the second confirmation, and the word that held the marker is frame word 0. The marker is then checked at every frame word 0. Three consecutive misses drop frame lock and multiframe lock, count one lock loss and restart the search at group 0 with the next valid word, which begins a new count of 5,140 words.
 
 Every offset is tested within 128 / ``CANDIDATES`` frames, so the worst case from the first valid word to frame lock is 128 / ``CANDIDATES`` + 2 frames: 6 at 32 candidates, 10 at 16 and 18 at 8.
 
