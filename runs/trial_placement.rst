@@ -60,7 +60,7 @@ The gearbox and lane distributor region in the east stays at 60 to 80% of its tr
 Scan
 ----
 
-11,565 flip-flops were swapped for scan flip-flops and stitched by location into eight chains: seven on ``line_clk`` of 1,596 or 1,597 flip-flops and one on ``ring_clk`` of 392, 21.6 mm from flop to flop in all. The flip-flops of the two reset synchronizers stay out of the chains. The placed netlist with scan was proved equal to the RTL with ``scan_en`` held low, and the early sign-off run on the placed DEF passed ``sdc``, ``constrained``, ``exceptions`` and the tap rule in both modes.
+11,565 flip-flops were swapped for scan flip-flops and stitched by location into eight chains: seven on ``line_clk`` of 1,596 or 1,597 flip-flops and one on ``ring_clk`` of 392, 21.6 mm from flop to flop in all. The flip-flops of the two reset synchronizers stay out of the chains. In the landing checks of commit 4873527, which repeat the second run, the placed netlist with scan was proved equal to the RTL with ``scan_en`` held low (38 s), and the early sign-off run on the placed DEF passed ``sdc``, ``constrained``, ``exceptions`` and the tap rule in both modes. The whole landing check took 14 minutes at six sign-off jobs.
 
 Not run
 -------

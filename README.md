@@ -25,13 +25,13 @@ Figures come from commit a6f3556 (placement) and the runs named, all at the slow
 | west input, east output budgets | 372 ps in, 419 ps out | in the constraints; early sign-off `sdc` passes | CI |
 | layers | signals M1 to M7, power M8 and M9 | as set; checked by the floorplan check | CI |
 | static IR drop | 3% per rail | not run | |
-| mutants | 85% of 30, 70% of 20 in control | 70% and 90% (open, see below) | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught | sign-off `mutants`, commit 4873527 |
 
 ## Status
 
-Closed: the specification, the reference model and a testbench of ten runs that checks every output block; the whole RTL; constraints for `func` and `shift`; synthesis; floorplan, pin placement, macro rows, power grid, scan swap and stitching; placement within the timing target; equivalence of the placed scan netlist with the RTL; early sign-off of the placed layout.
+Closed: the specification, the reference model and a testbench of ten runs that checks every output block and catches every drawn mutant; the whole RTL; constraints for `func` and `shift`; synthesis; floorplan, pin placement, macro rows, power grid, scan swap and stitching; placement within the timing target; equivalence of the placed scan netlist with the RTL; early sign-off of the placed layout.
 
-Open: mutants (21 of 30 caught, 26 needed); clock trees, routing, hold, GDS and the whole sign-off run; static IR drop; coverage in CI; the ECO; the hand-off views. Open sign-off items are listed in `signoff/pending`.
+Open: clock trees, routing, hold, GDS and the whole sign-off run; static IR drop; coverage in CI; the ECO; the hand-off views. Open sign-off items are listed in `signoff/pending`.
 
 ## Using the repository
 
