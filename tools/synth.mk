@@ -103,3 +103,11 @@ xsim:
 	    || { tail -n 20 $(XSIM_DIR)/sim.log; exit 1; }
 	grep -E 'x_after_reset|BENCH' $(XSIM_DIR)/sim.log | tail -n 5
 	grep -q 'x_after_reset: pass' $(XSIM_DIR)/sim.log
+
+# the checker must refuse a design whose control output stays unknown
+.PHONY: xsim-cases
+xsim-cases:
+	mkdir -p $(XSIM_DIR)
+	! poppy sim tests/cases/x_after_reset_bad.sv scripts/x_after_reset.sv --top x_after_reset_bad_tb \
+	    > $(XSIM_DIR)/bad.log 2>&1
+	grep -m 1 'x_after_reset: pcs_valid is' $(XSIM_DIR)/bad.log
