@@ -25,8 +25,14 @@ step() {
     fi
 }
 
-# rtl, testbench and mutants
-step function signoff run $config --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci-function
+# rtl, testbench, coverage and mutants
+step function signoff run $config --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-function
+
+# four-state simulation: no control output unknown after reset
+step four_state make xsim XSIM_ARGS=+test=line_reset
+
+# the unknown-output checker refuses a bad input
+step four_state_case make xsim-cases
 
 # synthesis, floorplan, grid, scan and global placement with the flow's checks
 step placement make pnr-ci
