@@ -18,7 +18,25 @@ module reset_sync (
     end
   end
 
-  // transparent in test so the pin drives reset directly
-  assign rst = test_mode ? !rst_n : !stage2;
+  // test bypass
+  // The bypass is one kit AND-OR cell, so that test_mode held low blocks the
+  // pin's path under case analysis. A synthesized mux came out with a
+  // consensus term that kept the raw pin connected to every reset in function.
+
+  logic pin_reset;
+  logic held_reset;
+  logic function_mode;
+
+  assign pin_reset = !rst_n;
+  assign held_reset = !stage2;
+  assign function_mode = !test_mode;
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (pin_reset),
+    .B1 (function_mode),
+    .B2 (held_reset),
+    .Y  (rst)
+  );
 
 endmodule
