@@ -84,14 +84,16 @@ eqcheck: eqcheck-job
 
 # four-state simulation of the testbench
 # the kit ships Verilog models of its RVT cells only. The instantiated clock
-# gates are LVT, so a copy of the sequential models is renamed at run time.
+# gates and the reset bypass cells are LVT, so a copy of their models is
+# renamed at run time.
 XSIM_DIR := build/xsim
 XSIM_SEED ?= 1
 XSIM_ARGS ?= +test=ring_access
 BENCH_TOP = $(call design_files,bench.top)
 BENCH_FILES = $(call design_files,bench.files)
 MACRO_MODELS ?= tb/models/fakeregfile_128x64.sv
-SEQ_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SEQ_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 
 .PHONY: xsim
 xsim:
