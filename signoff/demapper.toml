@@ -1,9 +1,13 @@
 include = "signoff/demapper.limits.toml"
 design = "design.json"
 
+# layout = the placed DEF lets the logic checks run before routing
+[vars]
+layout = "build/pnr/final/demapper.def"
+
 [files]
 synth = "build/synth/demapper.v"
-def = "build/pnr/final/demapper.def"
+def = "$layout"
 gds = "build/pnr/final/demapper.gds"
 
 [[mode]]
@@ -19,11 +23,53 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# crossings between line_clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "request and acknowledge toggles of the counter snapshot handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_reset.stage2"]
+to = ["u_ring_node.u_line_reset_sync.meta"]
+reason = "line-domain reset state, read as a status bit in the ring domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot"]
+to = ["u_ring_node.shadow"]
+reason = "snapshot held on the line side from its capture until the next request; the shadow loads it only on a synchronized acknowledge"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["line_rst_n"]
+to = ["u_line_reset.stage1", "u_line_reset.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into chains after placement"
+
+# Power from the workload's steady traffic. The feed points stand for the
+# chip's supply bumps, 50 um apart, each on the nearest M9 strap of its net.
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+sources.VDD = [["M9", 19.98, 14.4], ["M9", 73.98, 14.4], ["M9", 127.98, 14.4], ["M9", 171.18, 14.4], ["M9", 19.98, 64.4], ["M9", 73.98, 64.4], ["M9", 127.98, 64.4], ["M9", 171.18, 64.4], ["M9", 19.98, 114.4], ["M9", 73.98, 114.4], ["M9", 127.98, 114.4], ["M9", 171.18, 114.4]]
+sources.VSS = [["M9", 25.38, 14.4], ["M9", 79.38, 14.4], ["M9", 122.58, 14.4], ["M9", 176.58, 14.4], ["M9", 25.38, 64.4], ["M9", 79.38, 64.4], ["M9", 122.58, 64.4], ["M9", 176.58, 64.4], ["M9", 25.38, 114.4], ["M9", 79.38, 114.4], ["M9", 122.58, 114.4], ["M9", 176.58, 114.4]]
 
 # latency budget of the chip, from the latest instance's word to its first 66b block
 [[goal]]
