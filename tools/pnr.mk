@@ -14,27 +14,41 @@ PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*
 # Synthesis is done elsewhere: -o keeps the flow from running it again.
 PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(PNR_WORK) YOSYS_EXE=/bin/false \
-  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
+  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) CONSTRAINTS_FILE=$(PNR_SDC) \
   DONT_USE_CELLS='$(PNR_DONT_USE)' \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 PNR_FLOW = $(PNR_MAKE) OPENROAD_EXE=$(PNR_EXE)
 
-# A new netlist, constraint or flow script starts the flow from the top:
-# under -o the flow sees no change of its own.
-PNR_SCRIPTS := $(PNR_CONFIG) \
-  $(filter-out %/congestion.tcl %/pictures.tcl,$(wildcard $(CURDIR)/flow/*.tcl))
+# Scripts of the stages after placement restart the flow at their stage.
+PNR_CTS_INPUTS := $(PNR_SDC) $(CURDIR)/constraints/shift.sdc $(addprefix $(CURDIR)/flow/,route.mk \
+  clock_tree.tcl macro_clocks.tcl scan_reorder.tcl post_cts.tcl shift_hold.tcl stage_report.tcl)
+PNR_GRT_INPUTS := $(CURDIR)/flow/post_grt.tcl
+PNR_FINAL_INPUTS := $(CURDIR)/flow/final.tcl
+PNR_LATE := $(PNR_CTS_INPUTS) $(PNR_GRT_INPUTS) $(PNR_FINAL_INPUTS) $(CURDIR)/flow/routed_pictures.tcl
 
-$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SCRIPTS)
+# A new netlist, constraint or other flow script starts the flow from the
+# top: under -o the flow sees no change of its own.
+PNR_SCRIPTS := $(PNR_CONFIG) \
+  $(filter-out %/congestion.tcl %/pictures.tcl $(PNR_LATE),$(wildcard $(CURDIR)/flow/*.tcl))
+
+# the register file's LEF as the layout reads it
+PNR_MACRO_LEF := $(PNR_WORK)/macros/fakeregfile_128x64.lef
+$(PNR_MACRO_LEF): scripts/macro_lef.py
+	mkdir -p $(@D)
+	python3 scripts/macro_lef.py $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $@
+
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SCRIPTS) $(PNR_MACRO_LEF)
 	mkdir -p $(@D)
 	cp $< $@
 	rm -f $(PNR_RESULTS)/1_synth.odb
 
-$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(PNR_SCRIPTS)
+$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(PNR_SCRIPTS) $(PNR_MACRO_LEF)
 	mkdir -p $(@D)
 	cp $< $@
 	rm -f $(PNR_RESULTS)/1_synth.odb
 
 .PHONY: floorplan place congestion pnr-pictures check-floorplan check-floorplan-cases pnr-ci clean-pnr
+.PHONY: cts grt route layout routed-pictures port-registers scan-flush scan-flush-cases pnr-summary
 
 floorplan: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
 	$(PNR_FLOW) floorplan
@@ -69,3 +83,61 @@ pnr-ci: place check-floorplan check-floorplan-cases
 
 clean-pnr:
 	rm -rf $(PNR_WORK)
+
+# stages after placement, each from the database of the one before
+$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
+	$(PNR_FLOW) place
+
+cts: $(PNR_RESULTS)/4_cts.odb
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_CTS_INPUTS)
+	$(PNR_FLOW) do-4_1_cts
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+
+grt: $(PNR_RESULTS)/5_1_grt.odb
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_GRT_INPUTS)
+	$(PNR_FLOW) do-5_1_grt
+
+route: $(PNR_RESULTS)/5_route.odb
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+	$(PNR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_route.odb $(PNR_FINAL_INPUTS)
+	$(PNR_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(PNR_FLOW) elapsed
+
+$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.def
+	$(PNR_FLOW) do-gds
+
+# the layout that sign-off reads, and the netlist written with it
+PNR_FINAL := $(PNR_WORK)/final
+layout: $(PNR_FINAL)/demapper.def $(PNR_FINAL)/demapper.gds
+$(PNR_FINAL)/demapper.def: $(PNR_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+	cp $(PNR_RESULTS)/6_final.v $(PNR_FINAL)/demapper.v
+$(PNR_FINAL)/demapper.gds: $(PNR_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+routed-pictures: $(PNR_FINAL)/demapper.def
+	QT_QPA_PLATFORM=offscreen $(PNR_MAKE) OPENROAD_EXE=$(shell command -v openroad) \
+	  NUM_CORES=3 run RUN_SCRIPT=$(CURDIR)/flow/routed_pictures.tcl RUN_LOG_NAME_STEM=routed_pictures
+
+# clock arrival of the port registers and the SLVT share, on the routed database
+port-registers: $(PNR_RESULTS)/6_final.def
+	$(PNR_FLOW) NUM_CORES=3 run RUN_SCRIPT=$(CURDIR)/scripts/port_registers.tcl \
+	  RUN_LOG_NAME_STEM=port_registers
+
+# scan shift through every chain of the final netlist, and a broken chain
+# that the same run must refuse
+SCAN_FLUSH = python3 scripts/scan_flush.py --netlist $(PNR_FINAL)/demapper.v --work $(PNR_WORK)/scan_flush
+scan-flush: $(PNR_FINAL)/demapper.def
+	$(SCAN_FLUSH)
+
+scan-flush-cases: $(PNR_FINAL)/demapper.def
+	! $(SCAN_FLUSH) --break-chain 3 > $(PNR_LOGS)/scan_flush_broken.log 2>&1
+	grep '^fail' $(PNR_LOGS)/scan_flush_broken.log
+
+# figures of every stage after placement, from the reports and logs
+pnr-summary:
+	python3 scripts/pnr_summary.py --reports $(PNR_REPORTS) --logs $(PNR_LOGS)
