@@ -9,7 +9,10 @@ export SDC_FILE ?= $(DESIGN_DIR)/../constraints/func.sdc
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+# The layout reads a copy of the register file's LEF whose M4 supply
+# rectangles stop at its M4 obstruction; the kit's own come within 24 nm of
+# the signal pins, where 72 nm is needed (scripts/macro_lef.py).
+export ADDITIONAL_LEFS = $(DESIGN_DIR)/../build/pnr/macros/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -49,3 +52,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_settings.tcl
 # one thread count and seed, so that runs repeat
 export NUM_CORES = 8
 export OR_SEED = 1
+
+# Clock tree, routing and finishing are set in a file of their own, so that
+# a change there restarts the flow after placement.
+include $(dir $(DESIGN_CONFIG))route.mk

@@ -1,0 +1,2 @@
+source [file dirname [info script]]/stage_report.tcl
+stage_report 5_grt
