@@ -3,12 +3,14 @@ design = "design.json"
 
 # layout = the placed DEF lets the logic checks run before routing
 [vars]
+netlist = "build/synth/demapper.v"
 layout = "build/pnr/final/demapper.def"
+stream = "build/pnr/final/demapper.gds"
 
 [files]
-synth = "build/synth/demapper.v"
+synth = "$netlist"
 def = "$layout"
-gds = "build/pnr/final/demapper.gds"
+gds = "$stream"
 
 [[mode]]
 name = "func"
