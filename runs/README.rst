@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Placement runs use ideal clocks at the slow corner with 5% derates and 28 ps of setup uncertainty, so they have no hold figure. Nothing has been routed in detail yet, so no run has a DRC count. Area is the standard-cell area without the 16 macros (4,494 um2).
+Each row is one run of the flow that decided something. Placement runs use ideal clocks at the slow corner with 5% derates and 28 ps of setup uncertainty, so they have no hold figure. Area is the standard-cell area without the 16 macros (4,494 um2).
 
 .. list-table::
    :header-rows: 1
@@ -42,5 +42,14 @@ Each row is one run of the flow that decided something. Placement runs use ideal
      - 1 (M4)
      - n/a
      - 8,388
+   * - :doc:`first_full_pass`, layout of the flow before 5725d79
+     - 6479670 (RTL)
+     - GDS, whole sign-off run
+     - +120 (SS, routed)
+     - 0
+     - +6.7 func, -1.4 shift (FF)
+     - n/a
+     - 160 router, 11 DRC
+     - 8,640
 
-The sign-off figures of whole runs will be kept in ``signoff.csv`` beside this table once the layout is routed.
+The sign-off figures of whole runs go into ``signoff.csv`` beside this table once routing, DRC and drop pass.

@@ -4,34 +4,43 @@ The demapper takes four FlexO instances from the FEC decoder, locks to each fram
 
 <img src="runs/img/placed_half_pairs.png" width="400" alt="trial placement, units coloured">
 
-The block is at trial placement: the RTL, testbench, constraints, floorplan, grid, scan and global placement are in place, and nothing has been routed yet. It is **not signed off**.
+The block has been routed once and taken through the whole sign-off run, which failed on routing and DRC at the macro pin edges, on one removal check in shift mode and on static drop. It is **not signed off**. The RTL is frozen at commit 6479670, and the outline of 179.442 by 128.79 um is kept from here on.
 
 ## Targets and results
 
-Figures come from commit a6f3556 (placement) and the runs named, all at the slow corner unless stated. Placement uses ideal clocks, and the SRAMs have a typical-only timing view, so slack near them is an estimate.
+Figures come from the runs named: the trial placement of commit a6f3556 and the first full pass on the routed layout of the RTL of commit 6479670. The SRAMs have a typical-only timing view, so every figure near them is an estimate.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| line clock | 931 ps, 28 ps setup uncertainty, 5% derate | WNS +85.4 ps, TNS 0 after placement | [trial placement](runs/trial_placement.rst) |
-| hold, SS and FF | no negative slack, 8 ps uncertainty | not run (no clock tree yet) | |
+| line clock | 931 ps, 28 ps setup uncertainty, 5% derate | setup slack +120 ps at SS after routing (+85.4 ps placed) | [first full pass](runs/first_full_pass.rst) |
+| hold, SS and FF | no negative slack, 8 ps uncertainty | func +6.7 ps at FF; shift removal -1.4 ps at FF (open) | [first full pass](runs/first_full_pass.rst) |
 | cells | about 50,000, at most 100,000 | 47,245 synthesized, 51,887 placed with scan and repair | [trial synthesis](runs/trial_synthesis.rst) |
 | `CANDIDATES` | 8 to 32, nearest 50,000 cells | 32 | [trial synthesis](runs/trial_synthesis.rst) |
 | utilization | 48% of the area free of macros and halos | 47.4% netlist, 49.4% placed | [trial placement](runs/trial_placement.rst) |
 | outline | rectangle about 1.4:1, long east-west | 179.4 x 128.8 um, 1.39:1 | [trial placement](runs/trial_placement.rst) |
 | global-route overflow | none before detailed routing | 1 track on M4 | [trial placement](runs/trial_placement.rst) |
+| routing and DRC | clean | 160 router markers and 11 DRC markers on M4 at macro pin edges (open) | [first full pass](runs/first_full_pass.rst) |
+| clock skew, port registers | within 30 ps of the mean arrival | skew 14.6 ps, port-register skew 7.6 ps | [first full pass](runs/first_full_pass.rst) |
 | SLVT share | at most 35% of cells | 0.8% placed | placed netlist of a6f3556 |
 | throughput | 5.8 66b blocks a cycle or more | 5.83 | bench `workload`, sign-off `bench_blocks_per_cycle` |
 | latency | at most 24 line cycles | 17 | bench `workload`, sign-off `bench_latency_cycles` |
 | west input, east output budgets | 372 ps in, 419 ps out | in the constraints; early sign-off `sdc` passes | CI |
 | layers | signals M1 to M7, power M8 and M9 | as set; checked by the floorplan check | CI |
-| static IR drop | 3% per rail | not run | |
+| static IR drop | 3% per rail, 3 mW per SRAM | VDD 11.8%, VSS 14.0% with 8.9 mW per SRAM (open) | [first full pass](runs/first_full_pass.rst) |
+| power | about 80 mW planned | 179.6 mW, 142.7 mW of it in the SRAMs | [first full pass](runs/first_full_pass.rst) |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught | sign-off `mutants`, commit 4873527 |
 
 ## Status
 
 Closed: the specification, the reference model and a testbench of ten runs that checks every output block and catches every drawn mutant; the whole RTL; constraints for `func` and `shift`; synthesis; floorplan, pin placement, macro rows, power grid, scan swap and stitching; placement within the timing target; equivalence of the placed scan netlist with the RTL; early sign-off of the placed layout.
 
-Open: clock trees, routing, hold, GDS and the whole sign-off run; static IR drop; coverage in CI; the ECO; the hand-off views. Open sign-off items are listed in `signoff/pending`.
+Closed as well: clock trees, routing, GDS and a whole sign-off run, in which 24 checks passed, among them equivalence, the RTL match, gate-level simulation, crossings, LVS, clocks, electrical limits and the constraints checks; coverage (99.5% of lines, 98.8% of branches) in CI.
+
+Open: router and DRC markers at the macro pin edges; one removal check in shift mode; static drop on both rails, where the limits also add 3 mW per SRAM on top of the macro's own Liberty power and so state more than the specification's 3 mW; the sign-off record; the ECO; the hand-off views. The flow's later changes (a trimmed macro abstract, shift-mode repair, scan reordering) are committed but not yet through sign-off. Open sign-off items are listed in `signoff/pending` with their figures.
+
+## RTL freeze
+
+The RTL is frozen at commit 6479670, after the first full pass called for no change to it. A later RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline, 179.442 by 128.79 um with the pins and macro rows of the floorplan, is kept through the ECO.
 
 ## Using the repository
 
@@ -39,7 +48,7 @@ The test command, which CI runs, is
 
     make check
 
-It runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks, the flow through global placement with its own checks, the equivalence of the placed netlist, and `signoff run --early` on the placed DEF. Other targets are `make synth`, `make place`, `make pnr-pictures`, `make bench` and `make signoff`. Build products go to `build/`.
+It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, a four-state simulation after reset with its checker's bad input, the flow through global placement with its own checks, the equivalence of the placed netlist, and `signoff run --early` on the placed DEF. Other targets are `make synth`, `make place`, `make layout` (routed DEF and GDS), `make pnr-pictures`, `make bench` and `make signoff`. Build products go to `build/`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
