@@ -51,5 +51,14 @@ Each row is one run of the flow that decided something. Placement runs use ideal
      - n/a
      - 160 router, 11 DRC
      - 8,640
+   * - :doc:`first_full_pass`, layout of the committed flow, partial run
+     - 5725d79
+     - GDS; routing, drc, slack, macros, placement
+     - +135.9 (routed)
+     - 0
+     - +7.6 (all modes and corners)
+     - n/a
+     - 5 router, 0 DRC
+     - 8,682
 
 The sign-off figures of whole runs go into ``signoff.csv`` beside this table once routing, DRC and drop pass.

@@ -57,7 +57,33 @@ Drop. Both rails fail the 3% limit, and the worst points lie on the macro rows (
 
 Record. ``runs/signoff.csv`` has no figures yet. They are to be recorded once routing, DRC and drop pass.
 
+Layout of the committed flow
+----------------------------
+
+The flow as committed in 5725d79 made a second layout at 02:41, with the trimmed macro abstract, shift-mode repair and scan reordering. Only the checks that had failed on layout, plus placement and macros, were run on it (``--only routing,drc,slack,macros,placement``, 14 minutes), and they do not make a whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first pass
+     - committed flow
+   * - routing, router markers
+     - 160
+     - 5 (four M4 spacing, one end-of-line keep-out)
+   * - drc, markers beyond a stock block's
+     - 11 (M4.S.2)
+     - 0, on 47 of 234 windows
+   * - slack, worst
+     - -1.4 ps (removal, shift, FF)
+     - all items pass; setup +135.9 ps, hold +7.6 ps
+   * - macros, placement
+     - pass
+     - pass
+
+The five router markers left lie next to the macro rows between supply shapes and signal wires (for example ``VDD and net2239 at 34.416 112.992 um``). On the same layout the scan shift simulation of the project passed through all eight chains (1,596 or 1,597 flip-flops on ``line_clk``, 392 on ``ring_clk``) and failed, as it must, on a copy with chain 3 broken. The port-register report kept every port register within 6 ps of its clock's mean arrival (1,099 on ``line_clk``, 37 on ``ring_clk``, limit 30 ps), and the SLVT share was 0.5% of 55,156 cells. Drop, power and the other checks were not rerun on this layout, and the grid is the same as in the first pass.
+
 Not run
 -------
 
-This run used the typical-only view of the SRAMs, so every figure near them is an estimate. The scan shift simulation through the chains and the port-register report of the flow were made on later layouts and are not part of this record.
+This run used the typical-only view of the SRAMs, so every figure near them is an estimate. The scan shift simulation and the port-register report were made on the committed flow's layout, above, not on the first-pass layout.

@@ -4,24 +4,25 @@ The demapper takes four FlexO instances from the FEC decoder, locks to each fram
 
 <img src="runs/img/placed_half_pairs.png" width="400" alt="trial placement, units coloured">
 
-The block has been routed once and taken through the whole sign-off run, which failed on routing and DRC at the macro pin edges, on one removal check in shift mode and on static drop. It is **not signed off**. The RTL is frozen at commit 6479670, and the outline of 179.442 by 128.79 um is kept from here on.
+The block has been routed and taken through the whole sign-off run once, which failed on routing and DRC at the macro pin edges, on one removal check in shift mode and on static drop. The committed flow has since cleared DRC and slack and cut the router markers from 160 to 5, by a partial run. It is **not signed off**. The RTL is frozen at commit 6479670, and the outline of 179.442 by 128.79 um is kept from here on.
 
 ## Targets and results
 
-Figures come from the runs named: the trial placement of commit a6f3556 and the first full pass on the routed layout of the RTL of commit 6479670. The SRAMs have a typical-only timing view, so every figure near them is an estimate.
+Figures come from the runs named: the trial placement of commit a6f3556, the first full pass on the routed layout of the RTL of commit 6479670, and a partial run on the layout of the flow of commit 5725d79 ("committed flow"). The SRAMs have a typical-only timing view, so every figure near them is an estimate.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| line clock | 931 ps, 28 ps setup uncertainty, 5% derate | setup slack +120 ps at SS after routing (+85.4 ps placed) | [first full pass](runs/first_full_pass.rst) |
-| hold, SS and FF | no negative slack, 8 ps uncertainty | func +6.7 ps at FF; shift removal -1.4 ps at FF (open) | [first full pass](runs/first_full_pass.rst) |
+| line clock | 931 ps, 28 ps setup uncertainty, 5% derate | setup slack +135.9 ps after routing (+120 ps first pass, +85.4 ps placed) | [first full pass](runs/first_full_pass.rst), committed flow |
+| hold, SS and FF | no negative slack, 8 ps uncertainty | +7.6 ps worst, all modes and corners (-1.4 ps in the first pass) | [first full pass](runs/first_full_pass.rst), committed flow |
 | cells | about 50,000, at most 100,000 | 47,245 synthesized, 51,887 placed with scan and repair | [trial synthesis](runs/trial_synthesis.rst) |
 | `CANDIDATES` | 8 to 32, nearest 50,000 cells | 32 | [trial synthesis](runs/trial_synthesis.rst) |
 | utilization | 48% of the area free of macros and halos | 47.4% netlist, 49.4% placed | [trial placement](runs/trial_placement.rst) |
 | outline | rectangle about 1.4:1, long east-west | 179.4 x 128.8 um, 1.39:1 | [trial placement](runs/trial_placement.rst) |
 | global-route overflow | none before detailed routing | 1 track on M4 | [trial placement](runs/trial_placement.rst) |
-| routing and DRC | clean | 160 router markers and 11 DRC markers on M4 at macro pin edges (open) | [first full pass](runs/first_full_pass.rst) |
+| routing and DRC | clean | 5 router markers on M4 next to the macro rows (open), DRC clean on 47 of 234 windows; 160 and 11 in the first pass | [first full pass](runs/first_full_pass.rst), committed flow |
+| scan chains | eight, every chain shifts | 8 of 8 flushed in the final netlist | [first full pass](runs/first_full_pass.rst), committed flow |
 | clock skew, port registers | within 30 ps of the mean arrival | skew 14.6 ps, port-register skew 7.6 ps | [first full pass](runs/first_full_pass.rst) |
-| SLVT share | at most 35% of cells | 0.8% placed | placed netlist of a6f3556 |
+| SLVT share | at most 35% of cells | 0.5% routed | [first full pass](runs/first_full_pass.rst), committed flow |
 | throughput | 5.8 66b blocks a cycle or more | 5.83 | bench `workload`, sign-off `bench_blocks_per_cycle` |
 | latency | at most 24 line cycles | 17 | bench `workload`, sign-off `bench_latency_cycles` |
 | west input, east output budgets | 372 ps in, 419 ps out | in the constraints; early sign-off `sdc` passes | CI |
@@ -36,7 +37,7 @@ Closed: the specification, the reference model and a testbench of ten runs that 
 
 Closed as well: clock trees, routing, GDS and a whole sign-off run, in which 24 checks passed, among them equivalence, the RTL match, gate-level simulation, crossings, LVS, clocks, electrical limits and the constraints checks; coverage (99.5% of lines, 98.8% of branches) in CI.
 
-Open: router and DRC markers at the macro pin edges; one removal check in shift mode; static drop on both rails, where the limits also add 3 mW per SRAM on top of the macro's own Liberty power and so state more than the specification's 3 mW; the sign-off record; the ECO; the hand-off views. The flow's later changes (a trimmed macro abstract, shift-mode repair, scan reordering) are committed but not yet through sign-off. Open sign-off items are listed in `signoff/pending` with their figures.
+Open: five router markers next to the macro rows; static drop on both rails, where the limits also add 3 mW per SRAM on top of the macro's own Liberty power and so state more than the specification's 3 mW; the sign-off record; the ECO; the hand-off views. The committed flow's layout has been through routing, DRC, slack, macros and placement only, not yet a whole run. Open sign-off items are listed in `signoff/pending` with their figures.
 
 ## RTL freeze
 
