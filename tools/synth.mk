@@ -64,8 +64,8 @@ EQ_SCAN_WORDS := $(if $(filter 1,$(EQ_SCAN)),--constant scan_en=0 --remove-outpu
     --ignore-cell TAPCELL_ASAP7_75t_R --ignore-cell TAPCELL_ASAP7_75t_L)
 
 # the job is written anew on every call, since EQ_NETLIST and EQ_SCAN can change
-.PHONY: eqcheck eqcheck-job
-eqcheck-job: $(EQ_NETLIST) $(RTL_FILES)
+.PHONY: equivalence equivalence-job
+equivalence-job: $(EQ_NETLIST) $(RTL_FILES)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -G ,$(PARAMS)) \
@@ -77,7 +77,7 @@ eqcheck-job: $(EQ_NETLIST) $(RTL_FILES)
 	    --clock line_clk --clock ring_clk --wall $(EQ_WALL) --threads $(THREADS) $(EQ_SCAN_WORDS)
 
 # eqcheck refuses paths through links, so it runs in the resolved folder
-eqcheck: eqcheck-job
+equivalence: equivalence-job
 	cd "$$(readlink -f $(EQ_DIR))" || exit 1; start=$$(date +%s); eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -n 5 eqcheck.log; echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; \
 	    [ $$status -eq 0 ]
