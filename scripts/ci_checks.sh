@@ -38,7 +38,7 @@ step four_state_case make xsim-cases
 step placement make pnr-ci
 
 # placed netlist with scan against the rtl
-step equivalence make eqcheck EQ_NETLIST=$placed/3_place.v EQ_SCAN=1
+step equivalence make equivalence EQ_NETLIST=$placed/3_place.v EQ_SCAN=1
 
 # constraints and taps on the placed layout
 step early signoff run $config --early $placed/3_place.def -j "$jobs" --out build/signoff/ci-early
