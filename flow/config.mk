@@ -9,9 +9,10 @@ export SDC_FILE ?= $(DESIGN_DIR)/../constraints/func.sdc
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-# The layout reads a copy of the register file's LEF whose M4 supply
-# rectangles stop at its M4 obstruction; the kit's own come within 24 nm of
-# the signal pins, where 72 nm is needed (scripts/macro_lef.py).
+# The layout reads a copy of the register file's LEF (scripts/macro_lef.py).
+# The kit's M4 supply rectangles come within 24 nm of the signal pins, where
+# 72 nm is needed; on the pin side the copy stops them at the M4 obstruction
+# and bars the margin between the pins.
 export ADDITIONAL_LEFS = $(DESIGN_DIR)/../build/pnr/macros/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
