@@ -83,6 +83,8 @@ The flow as committed in 5725d79 made a second layout at 02:41, with the trimmed
 
 The five router markers left lie next to the macro rows between supply shapes and signal wires (for example ``VDD and net2239 at 34.416 112.992 um``). On the same layout the scan shift simulation of the project passed through all eight chains (1,596 or 1,597 flip-flops on ``line_clk``, 392 on ``ring_clk``) and failed, as it must, on a copy with chain 3 broken. The port-register report kept every port register within 6 ps of its clock's mean arrival (1,099 on ``line_clk``, 37 on ``ring_clk``, limit 30 ps), and the SLVT share was 0.5% of 55,156 cells. Drop, power and the other checks were not rerun on this layout, and the grid is the same as in the first pass.
 
+On the committed flow's layout the tree builder kept ``line_clk`` skew at 11.7 ps (slow) and 14.0 ps (fast), and the SRAM clocks arrive 38 to 44 ps before the registers that feed them at the fast corner, where their 50 ps of hold binds. Hold repair added 3,514 buffers: about 1,920 on the input ports, whose zero minimum delay counts from the early mean arrival, 957 between stages clocked through different gates, 436 on scan links that cross clock leaves (after reordering the chains by leaf, which took the count from about 5,700 to 3,100 and the scan wire from 19.5 to 28.5 mm), and about 200 others. With the kit's macro abstract, detailed routing does not close (6,088 violations, 624 shorts to the supplies). The router's own checker also marks the 8 nm gaps between the backs of neighbouring macro pairs at 6 places, which sign-off's routing check does not count. A 0.1 um gap there is the next floorplan change to try.
+
 Not run
 -------
 
