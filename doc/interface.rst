@@ -81,7 +81,7 @@ Every data input is captured by a flip-flop with no logic in front of it, and ev
 Reset timing
 ------------
 
-Each reset pin asserts its domain at once and releases it at the second rising edge of the domain's clock after the pin rises. The ports of that domain take their first transfer at the edge after that, the third edge after the pin rises. Outputs of a domain in reset are low from the third rising edge of its clock after the pin falls at the latest, and stay low until the domain leaves reset.
+Each reset pin puts its domain into reset at the second rising edge of the domain's clock after the pin falls, and releases it at the fourth rising edge after the pin rises. The domain works as usual up to its entry into reset, however short the pulse on the pin. The ports of that domain take their first transfer at the edge after the release, the fifth edge after the pin rises. Outputs of a domain in reset are low from the third rising edge of its clock after the pin falls, and stay low until the domain leaves reset.
 
 East bus
 --------
@@ -171,7 +171,7 @@ Status and counters belong to the line domain. A handshake runs continuously and
    * - 0x26
      - ``PHASEERR``
      - read
-     - gearbox phase errors
+     - gearbox phase errors: each valid PHASE that disagrees with the running phase, and each loss window
    * - 0x28, 0x29
      - ``BADHDR_LO``, ``BADHDR_HI``
      - read

@@ -24,7 +24,7 @@ Clocks and resets
      - 10 ns
      - scan chains
 
-Each clock has an active-low reset, ``line_rst_n`` and ``ring_rst_n``. A reset synchronizer per domain asserts asynchronously and releases after two edges of its own clock. All other flip-flops have a synchronous reset or none, because no scan flip-flop of the library has an asynchronous reset. The reset effects of one domain alone are given under `Reset of one domain`_.
+Each clock has an active-low reset, ``line_rst_n`` and ``ring_rst_n``. A reset synchronizer per domain has two stages that clear asynchronously and release after two edges of its own clock. Two plain flip-flops follow them, and only the second of these drives the domain's synchronous resets and the enables of its clock gates. The cleared stages change at any time relative to the clock, and a reset that reached ordinary flip-flops or a gate enable straight from them could be taken by some bits of a register and missed by others, or cut a clock pulse short. A domain therefore enters reset at the second rising edge of its clock after the pin falls and leaves it at the fourth rising edge after the pin rises. All flip-flops other than the cleared stages have a synchronous reset or none, because no scan flip-flop of the library has an asynchronous reset. The reset effects of one domain alone are given under `Reset of one domain`_.
 
 Input frame
 -----------
@@ -131,7 +131,7 @@ The count for frame *t* + 1 comes from frame *t*'s JC field, taken after the err
      - unchanged
      - yes
 
-After a flush no count is held, so the payload of the first frame read is discarded whole, and data flows from frame 1 of the multiframe on. A frame whose count is not held is discarded.
+After a flush no count is held, so the payload of the first frame read is discarded whole, and data flows from frame 1 of the multiframe on. A frame whose count is not held is discarded. Reading always starts at frame 0 of a multiframe, whose count was carried by the frame before it, which was never stored. Frame 0 is read for its overhead alone (the count for frame 1 and PHASE), and the gearbox opens at the first data bit of frame 1, so no block is cut with a stale or reset count.
 
 Compaction and gearbox
 ----------------------
@@ -141,7 +141,7 @@ The data words of each merged word are packed in payload order into a chunk of 0
 The gearbox cuts every complete 257-bit block at once, zero, one or two per cycle, and keeps the rest as residue. A frame's data is not a whole number of blocks (19,540 words are 254 bits past a multiple of 514), so the block boundary moves from frame to frame. PHASE gives the number of bits, 0 to 256, from the first data bit of frame 1 of the multiframe to the first block that starts in it. A PHASE field whose two halves are not complements, or whose value exceeds 256, is ignored.
 
 - Start: after a flush, the gearbox waits for a valid PHASE in frame 0, drops that many bits at the start of frame 1's data and cuts blocks from there.
-- Check: at the start of frame 1's data in each later multiframe, the running phase (257 minus the residue, modulo 257) is compared with a valid PHASE. On a mismatch a phase error is counted, the residue is dropped and the gearbox starts again at once with the new value.
+- Check: at the start of frame 1's data in each later multiframe, the running phase (257 minus the residue, modulo 257) is compared with a valid PHASE. Each mismatch counts a phase error, and its difference (PHASE minus the running phase, modulo 257) is kept. The gearbox keeps its running phase on a single mismatch, because one corrupted field would otherwise cut a whole multiframe of blocks at a wrong boundary. When the next valid PHASE also mismatches with the same difference, the residue is dropped and the gearbox starts again at once with the new value. A matching PHASE clears the kept difference, and an invalid PHASE leaves it as it is.
 - Loss: blocks are counted in windows of 32 from each start. A window with 8 or more bad blocks (defined under `Transcode reversal`_) counts a phase error, flushes the gearbox and makes it wait for the next valid PHASE.
 
 Transcode reversal
@@ -189,7 +189,9 @@ Lane distribution and markers
 
 Each 257b block gives a group of four 66b blocks. Groups are dealt in turn to lanes 0 to 3, 4 to 7, 8 to 11 and 12 to 15, in the manner of the block distribution of IEEE 802.3, clause 82. The first group of a cycle leaves in slots 0 to 3 with ``pcs_valid[0]``, a second in slots 4 to 7 with ``pcs_valid[1]``, and ``pcs_valid[1]`` is never set without ``pcs_valid[0]``. Slot *s* of a group dealt to lanes *4g* to *4g* + 3 carries lane number *4g* + (*s* mod 4).
 
-The alignment markers that the mapper removed are inserted again as one marker group of 16 blocks, lanes 0 to 15, ahead of the first data group after every flush of the data path and then after every 163,840 data groups (655,360 66b blocks), the spacing of IEEE 802.3, subclause 119.2.4.4. A marker block is a control block with a zero payload and its ``pcs_marker`` bit set. The encoder fills in the marker content. The marker group leaves as four groups in two cycles, and a queue of eight groups holds the data that arrives meanwhile. The data rate is at most 512 x 5,120 / 5,140 = 510 bits a cycle, below two groups (514 bits), so the queue empties between marker groups and never overflows.
+The alignment markers that the mapper removed are inserted again as one marker group ahead of the first data group after every flush of the data path, and then after every 163,832 data groups. The marker group of IEEE 802.3, subclause 119.2.4.4 (sixteen 120-bit markers with their pad and status field) is 2,056 bits, the space of eight 257b blocks, and it recurs every 163,840 blocks' space, which is 4,096 pairs of RS(544,514) codewords. A 120-bit marker does not fit a 66b slot, so the demapper leaves the whole space of eight blocks: eight marker groups of four slots, 32 slots in all, dealt to lanes 0 to 15 twice over like data. Each marker slot is a control block with a zero payload and its ``pcs_marker`` bit set. The encoder puts part *m* of its 2,056-bit marker group (bits 257 *m* to 257 *m* + 256 in transmission order) in place of marker group *m*, for *m* = 0 to 7. The data groups that follow start again at lanes 0 to 3.
+
+The marker group leaves in four cycles, two marker groups a cycle, and a queue of twelve groups holds the data that arrives meanwhile. At most two groups arrive in a cycle. Outside a marker group the queue sends two groups a cycle when it holds two or more, so it holds at most three when a marker group starts (one more than two when the last data group before the marker leaves alone), and at most eleven when the marker group ends. The data rate is at most 512 x 5,120 / 5,140 = 510 bits a cycle, below two groups (514 bits), so the queue then drains and never overflows. A queue sized for two marker cycles would overflow at this peak.
 
 A phase error or a loss of phase restarts the gearbox alone, so lane distribution keeps its lane order and its count towards the next marker group.
 
@@ -236,12 +238,12 @@ A 66b block can leave only when its whole 257b block has arrived, and that block
    * - register stages
      -
      - 16
-   * - waits: input gap before the completing word (1), marker group ahead (2)
+   * - waits: input gap before the completing word (1), marker group ahead (4)
      -
-     - 3
+     - 5
    * - planned worst case
      -
-     - 19
+     - 21
 
 Reset of one domain
 -------------------
@@ -253,7 +255,7 @@ A ring reset alone clears the ring node, its scratch register and the shadow. Wh
 Test
 ----
 
-Every flip-flop except those of the two reset synchronizers is scanned in eight chains, seven on ``line_clk`` and one on ``ring_clk``, of scan flip-flops with an inverting output, stitched by placement. ``test_mode`` holds both reset synchronizers transparent, so the reset pins control the reset directly. Clock gates pass the clock while ``scan_en`` is high. In shift mode both clocks run at 10 ns.
+Every flip-flop except the cleared stages of the two reset synchronizers is scanned in eight chains, seven on ``line_clk`` and one on ``ring_clk``, of scan flip-flops with an inverting output, stitched by placement. ``test_mode`` holds both reset synchronizers transparent, so the reset pins control the reset directly, past the cleared stages and the two plain flip-flops. Clock gates pass the clock while ``scan_en`` is high. In shift mode both clocks run at 10 ns.
 
 Floorplan
 ---------
