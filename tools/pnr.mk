@@ -48,6 +48,7 @@ $(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(PNR_SCRIPTS) $(PNR_MACRO_LEF)
 	rm -f $(PNR_RESULTS)/1_synth.odb
 
 .PHONY: floorplan place congestion pnr-pictures check-floorplan check-floorplan-cases pnr-ci clean-pnr
+.PHONY: check-reset-fanout check-reset-fanout-cases
 .PHONY: cts grt route layout routed-pictures port-registers scan-flush scan-flush-cases pnr-summary
 
 floorplan: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
@@ -79,7 +80,23 @@ check-floorplan-cases: place
 	  > $(PNR_LOGS)/check_floorplan_bad.log 2>&1
 	grep '^fail' $(PNR_LOGS)/check_floorplan_bad.log
 
-pnr-ci: place check-floorplan check-floorplan-cases
+# No flip-flop or gate may take the reset from a stage that clears at an
+# unclocked time: only two plain flip-flops may follow those stages.
+RESET_FANOUT_DEF ?= $(PNR_RESULTS)/3_place.def
+check-reset-fanout: place
+	CHECK_DEF=$(RESET_FANOUT_DEF) $(PNR_EXE) -no_init -exit -threads 3 scripts/check_reset_fanout.tcl \
+	  > $(PNR_LOGS)/check_reset_fanout.log 2>&1 || (grep '^fail' $(PNR_LOGS)/check_reset_fanout.log; false)
+	grep '^pass\|^fail\|checks' $(PNR_LOGS)/check_reset_fanout.log | grep -v '^pass loads/' || true
+
+# The check must refuse the netlist under tests/cases.
+check-reset-fanout-cases:
+	mkdir -p $(PNR_LOGS)
+	! CHECK_NETLIST=$(CURDIR)/tests/cases/reset_fanout_bad.v CHECK_TOP=reset_fanout_bad \
+	  $(PNR_EXE) -no_init -exit -threads 3 scripts/check_reset_fanout.tcl \
+	  > $(PNR_LOGS)/check_reset_fanout_bad.log 2>&1
+	grep '^fail' $(PNR_LOGS)/check_reset_fanout_bad.log
+
+pnr-ci: place check-floorplan check-floorplan-cases check-reset-fanout check-reset-fanout-cases
 
 clean-pnr:
 	rm -rf $(PNR_WORK)
