@@ -10,6 +10,9 @@ include tools/synth.mk
 # floorplan, placement and routing
 -include tools/pnr.mk
 
+# hand-off views of a routed database
+-include tools/views.mk
+
 # sign-off
 EARLY_INPUT ?= build/synth/demapper.v
 
