@@ -37,6 +37,9 @@ step four_state_case make xsim-cases
 # synthesis, floorplan, grid, scan and global placement with the flow's checks
 step placement make pnr-ci
 
+# the views check refuses a LEF that lacks a port
+step views_case make check-views-cases
+
 # placed netlist with scan against the rtl
 step equivalence make equivalence EQ_NETLIST=$placed/3_place.v EQ_SCAN=1
 
