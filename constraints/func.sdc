@@ -7,6 +7,14 @@ set_clock_uncertainty -setup 28 [get_clocks line_clk]
 set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks {line_clk ring_clk}]
 
+# port budgets
+# The ECO's constraints set their own budgets and then source this file.
+if {![info exists west_budget]} {
+  set west_budget 372
+  set east_budget 419
+  set test_mode_budget [expr {0.40 * $line_period}]
+}
+
 # derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -32,12 +40,12 @@ set ring_outside [at_mean_arrival ring_clk]
 
 # west FlexO buses
 set west [get_ports {rx_valid[*] rx_data0[*] rx_data1[*] rx_data2[*] rx_data3[*]}]
-set_input_delay {*}$line_outside -max 372 $west
+set_input_delay {*}$line_outside -max $west_budget $west
 set_input_delay {*}$line_outside -min 0 $west
 
 # east 66b block bus
 set east [get_ports {pcs_valid[*] pcs_block[*] pcs_lane[*] pcs_marker[*]}]
-set_output_delay {*}$line_outside -max 419 $east
+set_output_delay {*}$line_outside -max $east_budget $east
 set_output_delay {*}$line_outside -min 0 $east
 
 # north register ring
@@ -65,7 +73,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 # test control budgets
 set_input_delay {*}$line_outside -max [expr {0.30 * $line_period}] [get_ports scan_en]
 set_input_delay {*}$line_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$line_outside -max [expr {0.40 * $line_period}] [get_ports test_mode]
+set_input_delay {*}$line_outside -max $test_mode_budget [get_ports test_mode]
 set_input_delay {*}$line_outside -min 0 [get_ports test_mode]
 
 # resets
@@ -85,7 +93,7 @@ set_false_path -hold -from [get_ports {line_rst_n ring_rst_n}]
 set crossing_bound $line_period
 set request [list -from [get_cells {u_ring_node.request$*}] -to [get_pins {u_ring_node.u_request_sync.meta*/D}]]
 set acknowledge [list -from [get_cells {u_ring_node.acknowledge$*}] -to [get_pins {u_ring_node.u_acknowledge_sync.meta*/D}]]
-set line_status [list -from [get_cells {u_line_reset.stage2$*}] -to [get_pins {u_ring_node.u_line_reset_sync.meta*/D}]]
+set line_status [list -from [get_cells {u_line_reset.retime2$*}] -to [get_pins {u_ring_node.u_line_reset_sync.meta*/D}]]
 set_max_delay -ignore_clock_latency $crossing_bound {*}$request
 set_false_path -hold {*}$request
 set_max_delay -ignore_clock_latency $crossing_bound {*}$acknowledge

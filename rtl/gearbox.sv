@@ -40,23 +40,61 @@ module gearbox (
     block_bad = !top[256] && (&kinds || !known);
   endfunction
 
-  // fill loop, one stage ahead of the data
+  function automatic logic [8:0] modulo_sum(input logic [8:0] first, input logic [8:0] second);
+    logic [9:0] sum;
+    sum = {1'b0, first} + {1'b0, second};
+    return (sum >= 10'd257) ? 9'(sum - 10'd257) : sum[8:0];
+  endfunction
 
+  // phase check
+
+  // A valid PHASE is checked only while stage 2 runs, and otherwise restarts
+  // the gearbox, after a flush as after a loss. That restart also clears the
+  // difference a loss leaves behind. A kept difference of zero means none is
+  // kept, because a mismatch never differs by zero.
   logic       fill_running;
   logic [8:0] fill;
+  logic       stage2_running;
   logic       phase_start;
   logic [8:0] phase_fill;
+  logic       checking;
   logic       phase_mismatch;
+  logic [8:0] phase_difference;
+  logic [8:0] kept_difference;
+  logic       same_difference;
+  logic       restart;
+
+  assign phase_start = in_valid && in_sof && in_phase_ok && (in_phase <= 9'd256);
+  assign phase_fill = (in_phase == 9'd0) ? 9'd0 : 9'(10'd257 - {1'b0, in_phase});
+  assign checking = fill_running && stage2_running;
+  assign phase_mismatch = phase_start && checking && (fill != phase_fill);
+  assign phase_difference = modulo_sum(in_phase, fill);
+  assign restart = phase_start && (!checking || same_difference);
+
+  // The fill holds still through the overhead words ahead of frame 1 data,
+  // so the comparison with the kept difference is taken a cycle early to keep
+  // it off the fill loop.
+  always_ff @(posedge clk) begin
+    same_difference <= (kept_difference != 9'd0) && (phase_difference == kept_difference);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || in_flush) begin
+      kept_difference <= '0;
+    end else if (phase_start) begin
+      kept_difference <= restart ? 9'd0 : phase_difference;
+    end
+  end
+
+  // fill loop, one stage ahead of the data
+
   logic [8:0] start_fill;
   logic [2:0] words;
   logic [9:0] total;
   logic [1:0] cuts;
   logic [8:0] fill_next;
 
-  assign phase_start = in_valid && in_sof && in_phase_ok && (in_phase <= 9'd256);
-  assign phase_fill = (in_phase == 9'd0) ? 9'd0 : 9'(10'd257 - {1'b0, in_phase});
-  assign phase_mismatch = fill_running && (fill != phase_fill);
-  assign start_fill = phase_start ? phase_fill : fill;
+  assign start_fill = restart ? phase_fill : fill;
   assign words = in_count[2] ? 3'd4 : in_count;
   assign total = {1'b0, start_fill} + {words, 7'd0};
 
@@ -93,7 +131,7 @@ module gearbox (
   logic [526:0] fine;
 
   always_comb begin
-    if (!phase_start) begin
+    if (!restart) begin
       fine_step = fill[3:0];
     end else if (in_phase == 9'd0) begin
       fine_step = 4'd0;
@@ -118,9 +156,8 @@ module gearbox (
 
   logic         stage1_valid;
   logic         stage1_flush;
-  logic         stage1_start;
+  logic         stage1_restart;
   logic         stage1_mismatch;
-  logic         stage1_clear;
   logic         stage1_preload;
   logic [1:0]   stage1_cuts;
   logic [16:0]  stage1_step;
@@ -131,18 +168,16 @@ module gearbox (
     if (rst) begin
       stage1_valid <= 1'b0;
       stage1_flush <= 1'b1;
-      stage1_start <= 1'b0;
+      stage1_restart <= 1'b0;
       stage1_mismatch <= 1'b0;
-      stage1_clear <= 1'b0;
       stage1_preload <= 1'b0;
       stage1_cuts <= '0;
       stage1_step <= '0;
     end else begin
       stage1_valid <= in_valid && !in_flush && (fill_running || phase_start);
       stage1_flush <= in_flush;
-      stage1_start <= phase_start;
-      stage1_mismatch <= phase_start && phase_mismatch;
-      stage1_clear <= phase_start && (!fill_running || phase_mismatch);
+      stage1_restart <= restart;
+      stage1_mismatch <= phase_mismatch;
       stage1_preload <= phase_start && (phase_fill != 9'd0);
       stage1_cuts <= cuts;
       stage1_step <= coarse_step;
@@ -162,12 +197,7 @@ module gearbox (
 
   // stage 2: coarse shift in steps of 16 bits, merge with residue, cut
 
-  // The residue follows the fill loop even while the gearbox waits after a
-  // loss, so a matched PHASE restarts without clearing it. Its bits then fall
-  // only into the first block, which is dropped.
-
   logic         loss;
-  logic         stage2_running;
   logic         drop_pending;
   logic         start;
   logic         accept;
@@ -180,11 +210,11 @@ module gearbox (
   logic [255:0] residue_next;
   logic [1:0]   cut_valid;
 
-  assign start = stage1_valid && stage1_start && (stage1_clear || !stage2_running || loss);
+  assign start = stage1_valid && stage1_restart;
   assign accept = stage1_valid && (start || (stage2_running && !loss));
   assign drop_first = start ? stage1_preload : drop_pending;
   assign accepted_cuts = accept ? stage1_cuts : 2'd0;
-  assign clear = stage1_clear || rst;
+  assign clear = stage1_restart || rst;
   always_comb begin
     coarse = '0;
     for (int step = 0; step < 17; step++) begin
@@ -212,7 +242,6 @@ module gearbox (
 
   logic         stage2_flush;
   logic         stage2_restart;
-  logic         stage2_mismatch;
   logic         stage2_drop;
   logic [1:0]   stage2_valid;
   logic [256:0] stage2_cut0;
@@ -239,13 +268,11 @@ module gearbox (
     if (rst) begin
       stage2_flush <= 1'b1;
       stage2_restart <= 1'b0;
-      stage2_mismatch <= 1'b0;
       stage2_drop <= 1'b0;
       stage2_valid <= '0;
     end else begin
       stage2_flush <= stage1_flush;
       stage2_restart <= start;
-      stage2_mismatch <= start && stage1_mismatch && stage2_running && !loss;
       stage2_drop <= drop_first;
       stage2_valid <= cut_valid;
     end
@@ -319,6 +346,10 @@ module gearbox (
 
   logic stage3_clk;
 
+  // A mismatch is counted from stage 1, a cycle ahead of the loss decision on
+  // its own chunk's blocks. A loss in the cycle of the count would need a chunk
+  // just ahead of the PHASE chunk, where the overhead words leave the input
+  // idle, so the two never merge into one pulse.
   always_ff @(posedge clk) begin
     if (rst) begin
       out_flush <= 1'b1;
@@ -329,7 +360,7 @@ module gearbox (
       out_flush <= stage2_flush;
       out_valid <= {stage2_valid[1] && !first_loss, stage2_valid[0]};
       out_bad <= {stage2_valid[1] && !first_loss && bad1, stage2_valid[0] && bad0};
-      phase_error_pulse <= loss || stage2_mismatch;
+      phase_error_pulse <= loss || stage1_mismatch;
     end
   end
 

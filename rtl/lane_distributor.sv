@@ -12,28 +12,40 @@ module lane_distributor (
   output logic [7:0]   pcs_marker
 );
 
-  localparam logic [17:0] MARKER_SPACING = 18'd163840;
+  localparam logic [17:0] MARKER_SPACING = 18'd163832;
   localparam logic [263:0] MARKER_GROUP = {4{66'd1}};
+  localparam int QUEUE_DEPTH = 12;
+
+  function automatic logic [3:0] advance(input logic [3:0] pointer, input logic [1:0] step);
+    logic [4:0] sum;
+    sum = {1'b0, pointer} + {3'd0, step};
+    return (sum >= 5'(QUEUE_DEPTH)) ? 4'(sum - 5'(QUEUE_DEPTH)) : sum[3:0];
+  endfunction
 
   // group queue
 
-  logic [2:0] write_pointer;
-  logic [2:0] read_pointer;
+  logic [3:0] write_pointer;
+  logic [3:0] second_write_pointer;
+  logic [3:0] read_pointer;
+  logic [3:0] second_read_pointer;
   logic [3:0] occupancy;
+  logic [3:0] occupancy_next;
   logic [1:0] written;
 
   assign written = 2'(in_valid[0]) + 2'(in_valid[1]);
+  assign second_write_pointer = advance(write_pointer, 2'd1);
+  assign second_read_pointer = advance(read_pointer, 2'd1);
 
-  logic [263:0] queue [8];
+  logic [263:0] queue [QUEUE_DEPTH];
 
-  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
     logic         first_write;
     logic         second_write;
     logic         entry_clk;
     logic [263:0] group;
 
-    assign first_write = (|in_valid) && (write_pointer == 3'(entry));
-    assign second_write = (&in_valid) && (write_pointer + 3'd1 == 3'(entry));
+    assign first_write = (|in_valid) && (write_pointer == 4'(entry));
+    assign second_write = (&in_valid) && (second_write_pointer == 4'(entry));
 
     clock_gate u_gate (
       .clk         (clk),
@@ -54,16 +66,18 @@ module lane_distributor (
   // A zero count of groups left marks a marker group as due, which is also
   // the state after reset and flush.
   logic [17:0] groups_left;
-  logic        marker_second;
+  logic [1:0]  marker_cycle;
   logic [1:0]  lane_group;
   logic        marker_due;
   logic        marker_first;
+  logic        marker_last;
   logic        send_marker;
   logic [1:0]  sent;
 
   assign marker_due = (groups_left == 18'd0);
-  assign marker_first = !in_flush && marker_due && !marker_second && (occupancy != 4'd0);
-  assign send_marker = marker_first || (marker_second && !in_flush);
+  assign marker_first = !in_flush && marker_due && (marker_cycle == 2'd0) && (occupancy != 4'd0);
+  assign marker_last = (marker_cycle == 2'd3);
+  assign send_marker = marker_first || ((marker_cycle != 2'd0) && !in_flush);
 
   always_comb begin
     if (in_flush || send_marker || marker_due || occupancy == 4'd0) begin
@@ -75,20 +89,24 @@ module lane_distributor (
     end
   end
 
+  assign occupancy_next = occupancy + 4'(written) - 4'(sent);
+
   always_ff @(posedge clk) begin
     if (rst || in_flush) begin
       write_pointer <= '0;
       read_pointer <= '0;
       occupancy <= '0;
       groups_left <= '0;
-      marker_second <= 1'b0;
+      marker_cycle <= '0;
       lane_group <= '0;
     end else begin
-      write_pointer <= write_pointer + 3'(written);
-      read_pointer <= read_pointer + 3'(sent);
-      occupancy <= occupancy + 4'(written) - 4'(sent);
-      marker_second <= marker_first;
-      if (marker_second) begin
+      write_pointer <= advance(write_pointer, written);
+      read_pointer <= advance(read_pointer, sent);
+      occupancy <= occupancy_next;
+      if (send_marker) begin
+        marker_cycle <= marker_cycle + 2'd1;
+      end
+      if (marker_last) begin
         groups_left <= MARKER_SPACING;
         lane_group <= '0;
       end else begin
@@ -98,19 +116,39 @@ module lane_distributor (
     end
   end
 
+  // queue sizing
+  always @(posedge clk) begin
+    if (!rst && !in_flush) begin
+      assert (occupancy_next <= 4'(QUEUE_DEPTH)) else $error("lane_distributor: group queue overflows, %0d groups", occupancy_next);
+    end
+  end
+
   // output register
 
   logic [1:0]   valid_next;
   logic [1:0]   group_next;
+  logic [263:0] first_group;
+  logic [263:0] second_group;
   logic [263:0] first_block;
   logic [263:0] second_block;
   logic [15:0]  first_lane;
   logic [15:0]  second_lane;
 
+  // read as an AND-OR over the entries, so that pointer values past the last
+  // entry select nothing rather than an undefined one
+  always_comb begin
+    first_group = '0;
+    second_group = '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      first_group = first_group | (queue[entry] & {264{read_pointer == 4'(entry)}});
+      second_group = second_group | (queue[entry] & {264{second_read_pointer == 4'(entry)}});
+    end
+  end
+
   assign valid_next = send_marker ? 2'b11 : {sent == 2'd2, sent != 2'd0};
-  assign group_next = send_marker ? {marker_second, 1'b0} : lane_group;
-  assign first_block = send_marker ? MARKER_GROUP : queue[read_pointer];
-  assign second_block = send_marker ? MARKER_GROUP : queue[read_pointer + 3'd1];
+  assign group_next = send_marker ? {marker_cycle[0], 1'b0} : lane_group;
+  assign first_block = send_marker ? MARKER_GROUP : first_group;
+  assign second_block = send_marker ? MARKER_GROUP : second_group;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin

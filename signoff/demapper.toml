@@ -33,7 +33,7 @@ reason = "request and acknowledge toggles of the counter snapshot handshake, eac
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_line_reset.stage2"]
+from = ["u_line_reset.retime2"]
 to = ["u_ring_node.u_line_reset_sync.meta"]
 reason = "line-domain reset state, read as a status bit in the ring domain through a two-flop synchronizer"
 
