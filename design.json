@@ -39,7 +39,8 @@
       "+test=bad_header",
       "+test=line_reset",
       "+test=ring_reset",
-      "+test=ring_access"
+      "+test=ring_access",
+      "+test=peak"
     ]
   },
   "spec": "doc/spec.rst",
