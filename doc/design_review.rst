@@ -77,3 +77,43 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - No change. That rule covers an entry whose name and modes are both catch-alls. The locked catch-all entries carry modes, so entries bind in order and the last ``func`` entry holds the data buses' budgets, and the limits file validates.
      - ``signoff validate`` of the limits and the ``sdc`` check of the first full pass.
+
+Second review
+-------------
+
+A second review of the plan, by reading alone, gave five more cases. Each was worked through the design as it then stood, with a directed test or check. R14 and R16 were already handled by the design, and R15, R17 and R18 changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R14
+     - After a restart all four buffers store from frame 0, whose justification count came in the frame before, which was never stored. Cut with a stale count, frame 0 would put the stream 128 bits off the phase taken from frame 0, and frames 1 to 7 would be cut at wrong boundaries, about half of the false headers reading as all data.
+     - serious
+     - Already handled. Frame 0 after a restart is read for its overhead alone, and the gearbox opens at frame 1 with the count and PHASE from frame 0. The specification now states this.
+     - Bench ``lock_loss``: each frame from 17 on has its own count, so frame 0 of each restart differs from the count held before it and from frame 1's. Every data group from the first block of frames 6, 22 and 30 is compared with the client's own stream, and no bad header or error block is counted.
+   * - R15
+     - The marker group was planned as 16 slots of 66 bits. A 400GBASE-R marker is 120 bits, and the marker group with its pad and status takes 2,056 bits, the space of eight 257b blocks. Restoring 16 slots where the mapper removed 32 leaves the encoder four blocks short in each marker period, and a queue sized for two inserted cycles overflows at peak input.
+     - serious
+     - The marker group is eight groups of four slots over four cycles, every 163,832 data groups, and the queue holds twelve groups. An assertion in the RTL fails a run if the queue would overflow. The latency plan grows to 22 cycles.
+     - Bench ``peak`` (every word data, the first and the periodic marker group at two groups a cycle) and ``workload`` (periodic spacing, latency 19 cycles).
+   * - R16
+     - A transaction executed by one node was executed again by the next node on the daisy chain, because only other nodes decrement the hop count. The next node overwrote the read data, and a write changed both nodes.
+     - serious
+     - Already handled. The header's done bit is set by the node that executes it, and a node executes only a header with done clear and a hop count of zero.
+     - Bench ``ring_access``: executed reads and writes leave with done set, and the words that the block sent out are fed back into it as the next node would receive them. They pass unchanged, and ``SCRATCH`` keeps its value.
+   * - R17
+     - The reset synchronizer's output falls at any time relative to its clock when the pin falls, yet it drove synchronous resets and clock-gate enables. Some bits of a register could take the reset and others miss it (a forwarded header with its valid set and its hop count cleared), and a gate enable that changed as its latch closed could cut a clock pulse.
+     - serious
+     - Two plain flip-flops follow each synchronizer, and only the second drives the domain's resets and gate enables. The domain enters reset two edges after the pin falls and leaves it four edges after the pin rises.
+     - The reset fan-out check of the placement checks, which failed on the layout of the frozen RTL. Bench ``line_reset`` and ``ring_reset``: exact entry and release edges, and a pulse shorter than one period that still resets the domain.
+   * - R18
+     - One uncorrectable error in the PHASE field of one multiframe made a correctly aligned gearbox take the wrong phase and cut eight frames of blocks one bit off, about half of them leaving unmarked. The field's complement half catches a single corrupted half, but not both halves changed together.
+     - serious
+     - A single mismatch is counted and the running phase is kept. The gearbox takes the new phase only when the next valid PHASE shows the same difference, or after a loss window.
+     - Bench ``phase_field``: one corrupted field (counted, no restart, no wrong block), a match, the same corruption again, and a real slip that restarts at its second equal mismatch with an invalid field between.

@@ -204,7 +204,7 @@ Where requests meet
    * - read while the line domain is in reset
      - returns the shadow from before the reset, with ``STATUS`` bits 0 and 1 set
    * - read in the first ring cycle after a line reset ends
-     - ``STATUS`` bit 1 is still set; counters read the old shadow or zero
+     - ``STATUS`` bit 1 is still set; counters read the old shadow or zero. A line reset that holds the line domain for less than two ``ring_clk`` periods may pass between two samples of the synchronizer, and then sets neither bit, while the counters read zero from the next snapshot on
    * - header in the first ring cycle after a ring reset ends
      - executed as usual
    * - data word in the first ring cycle after a ring reset ends

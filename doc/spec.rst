@@ -191,7 +191,7 @@ Each 257b block gives a group of four 66b blocks. Groups are dealt in turn to la
 
 The alignment markers that the mapper removed are inserted again as one marker group ahead of the first data group after every flush of the data path, and then after every 163,832 data groups. The marker group of IEEE 802.3, subclause 119.2.4.4 (sixteen 120-bit markers with their pad and status field) is 2,056 bits, the space of eight 257b blocks, and it recurs every 163,840 blocks' space, which is 4,096 pairs of RS(544,514) codewords. A 120-bit marker does not fit a 66b slot, so the demapper leaves the whole space of eight blocks: eight marker groups of four slots, 32 slots in all, dealt to lanes 0 to 15 twice over like data. Each marker slot is a control block with a zero payload and its ``pcs_marker`` bit set. The encoder puts part *m* of its 2,056-bit marker group (bits 257 *m* to 257 *m* + 256 in transmission order) in place of marker group *m*, for *m* = 0 to 7. The data groups that follow start again at lanes 0 to 3.
 
-The marker group leaves in four cycles, two marker groups a cycle, and a queue of twelve groups holds the data that arrives meanwhile. At most two groups arrive in a cycle. Outside a marker group the queue sends two groups a cycle when it holds two or more, so it holds at most three when a marker group starts (one more than two when the last data group before the marker leaves alone), and at most eleven when the marker group ends. The data rate is at most 512 x 5,120 / 5,140 = 510 bits a cycle, below two groups (514 bits), so the queue then drains and never overflows. A queue sized for two marker cycles would overflow at this peak.
+The marker group leaves in four cycles, two marker groups a cycle, and a queue of twelve groups holds the data that arrives meanwhile. At most two groups arrive in a cycle. Outside a marker group the queue sends two groups a cycle when it holds two or more, so it holds at most three when a marker group starts (one more than two when the last data group before the marker leaves alone), and at most eleven when the marker group ends. A group that arrives as the marker group starts can wait five cycles, four behind the marker and one behind the queue. The data rate is at most 512 x 5,120 / 5,140 = 510 bits a cycle, below two groups (514 bits), so the queue then drains and never overflows. A queue sized for two marker cycles would overflow at this peak.
 
 A phase error or a loss of phase restarts the gearbox alone, so lane distribution keeps its lane order and its count towards the next marker group.
 
@@ -238,12 +238,12 @@ A 66b block can leave only when its whole 257b block has arrived, and that block
    * - register stages
      -
      - 16
-   * - waits: input gap before the completing word (1), marker group ahead (4)
+   * - waits: input gap before the completing word (1), marker group ahead (5)
      -
-     - 5
+     - 6
    * - planned worst case
      -
-     - 21
+     - 22
 
 Reset of one domain
 -------------------
@@ -284,7 +284,7 @@ The block is a flat rectangle of 179.4 by 128.8 um (1.39 to 1, long east to west
      - x 117 to 178 um, full height
      - ``gearbox``, then ``transcoder`` and ``lane_distributor`` in columns side by side, with the output flip-flops by the east pins and toward the south-east
 
-The die size is derived from the standard-cell area of the synthesized netlist, 6,935 um2 at ``CANDIDATES`` = 32. At the specified utilization of 48%, the rows free of macros and halos must offer 14,450 um2. The macros take 4,494 um2, and each has a halo of 1.0 um east and west and 1.62 um north and south. Pairs of macros share a 5.8 um pin channel, and the backs of neighbouring pairs abut. The outline gives 16,990 um2 of free rows, in which the netlist cells take 47.4%, and 49.4% once scan, the ``scan_en`` tree and repair are added. The 1.4 to 1 ratio leaves 58 um between the macro rows, wide enough for the merge of the four read buses, and 62 um for the east region. Any horizontal cut through the gearbox is crossed by about 1,000 long wires, which need about half of the region's vertical M3, M5 and M7 tracks.
+The die size is derived from the standard-cell area of the synthesized netlist, 6,935 um2 at ``CANDIDATES`` = 32. At the specified utilization of 48%, the rows free of macros and halos must offer 14,450 um2. The macros take 4,494 um2, and each has a halo of 1.0 um east and west and 1.62 um north and south. Pairs of macros share a 5.8 um pin channel, and the backs of neighbouring pairs stand 0.1 um apart to keep the spacing between the macros' obstructions on M1 to M3, which reach their edges. The outline gives 16,990 um2 of free rows, in which the netlist cells take 47.4%, and 49.4% once scan, the ``scan_en`` tree and repair are added. The 1.4 to 1 ratio leaves 58 um between the macro rows, wide enough for the merge of the four read buses, and 62 um for the east region. Any horizontal cut through the gearbox is crossed by about 1,000 long wires, which need about half of the region's vertical M3, M5 and M7 tracks.
 
 Each macro is 8.36 by 33.6 um, with all its pins on M4 along one long side and obstructions up to M4. The macros stand upright, and each facing pair is a mirrored macro (pins on its east side) and an upright one (pins on its west side) across one channel. A pair holds the two depth banks of one 64-bit half of an instance, so the channel carries the half's write data once and holds the read mux that chooses between the banks. M5 to M7 pass over the rows.
 
@@ -293,11 +293,11 @@ Pins are placed by script. The west edge carries ``rx_valid`` and ``rx_data0`` t
 Clocking
 --------
 
-``line_clk`` enters at the middle of the north edge, and its root sits in the central band below the north row. The tree is to be built with its wires on M5 and a bounded skew, so that the registers at the ports stay within 30 ps of the mean arrival, as the port budgets assume. Wide data registers are clocked through one clock gate per pipeline stage or queue entry (34 gates), whose enable is the stage's valid or the domain's reset and whose test enable is ``scan_en``.
+``line_clk`` enters at the middle of the north edge, and its root sits in the central band below the north row. The tree is to be built with its wires on M5 and a bounded skew, so that the registers at the ports stay within 30 ps of the mean arrival, as the port budgets assume. Wide data registers are clocked through one clock gate per pipeline stage or queue entry (38 gates), whose enable is the stage's valid or the domain's reset and whose test enable is ``scan_en``.
 
 The SRAM inputs need 50 ps of hold at every corner, and their timing view is typical only, with a 10% derate. The macro branch is to be planned so that the SRAM clock pins are reached about 40 ps before the write registers that feed them, which meets most of that hold by skew, with delay buffers for the rest. The read data leaves the macros 218 ps after the clock (240 ps derated), so the earlier macro clock also gives the read registers room.
 
-``ring_clk`` has a small tree of its own for the 392 flip-flops of the ring node, in the central band near the north pins. The two clocks are asynchronous, and every crossing between them is a listed synchronizer or a qualified transfer with a bounded delay.
+``ring_clk`` has a small tree of its own for the 394 flip-flops of the ring node and its reset synchronizer, in the central band near the north pins. The two clocks are asynchronous, and every crossing between them is a listed synchronizer or a qualified transfer with a bounded delay.
 
 Power
 -----
