@@ -283,7 +283,7 @@ for {set round 0} {$round < 4} {incr round} {
     set end [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set aim [expr {$target - ($end - $start) - ($start - [lindex $tapped 1])}]
     set tap [macro_clock::choose $taps $point $aim]
-    if {[lindex $tap 0] ne [$input getNet]} {
+    if {$tap ne "" && [lindex $tap 0] ne [$input getNet]} {
       $input disconnect
       $input connect [lindex $tap 0]
       $row_buffer setLocation {*}[lindex [macro_clock::nearest [lindex $tap 0] $point] 0]
