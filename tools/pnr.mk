@@ -31,18 +31,12 @@ PNR_LATE := $(PNR_CTS_INPUTS) $(PNR_GRT_INPUTS) $(PNR_FINAL_INPUTS) $(CURDIR)/fl
 PNR_SCRIPTS := $(PNR_CONFIG) \
   $(filter-out %/congestion.tcl %/pictures.tcl $(PNR_LATE),$(wildcard $(CURDIR)/flow/*.tcl))
 
-# the register file's LEF as the layout reads it
-PNR_MACRO_LEF := $(PNR_WORK)/macros/fakeregfile_128x64.lef
-$(PNR_MACRO_LEF): scripts/macro_lef.py
-	mkdir -p $(@D)
-	python3 scripts/macro_lef.py $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $@
-
-$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SCRIPTS) $(PNR_MACRO_LEF)
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SCRIPTS)
 	mkdir -p $(@D)
 	cp $< $@
 	rm -f $(PNR_RESULTS)/1_synth.odb
 
-$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(PNR_SCRIPTS) $(PNR_MACRO_LEF)
+$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(PNR_SCRIPTS)
 	mkdir -p $(@D)
 	cp $< $@
 	rm -f $(PNR_RESULTS)/1_synth.odb
