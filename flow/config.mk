@@ -9,11 +9,8 @@ export SDC_FILE ?= $(DESIGN_DIR)/../constraints/func.sdc
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-# The layout reads a copy of the register file's LEF (scripts/macro_lef.py).
-# The kit's M4 supply rectangles come within 24 nm of the signal pins, where
-# 72 nm is needed; on the pin side the copy stops them at the M4 obstruction
-# and bars the margin between the pins.
-export ADDITIONAL_LEFS = $(DESIGN_DIR)/../build/pnr/macros/fakeregfile_128x64.lef
+# The register file's abstract is the kit's own, the one that sign-off reads.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -22,8 +19,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # floorplan
 # The die is 1.4 to 1 and sized so that the cells after the scan swap take
 # 48% of the rows left free by the macros and their halos.
-export DIE_AREA = 0 0 179.442 128.79
-export CORE_AREA = 1.08 1.08 178.362 127.71
+export DIE_AREA = 0 0 183.978 132.3
+export CORE_AREA = 1.08 1.08 182.898 131.22
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export POST_SYNTH_TCL = $(DESIGN_DIR)/check_constraints.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl

@@ -8,6 +8,11 @@ set core_uy [expr {[$core yMax] / double($dbu)}]
 set west_strip 25.0
 set channel 5.8
 
+# The backs of neighbouring pairs are kept 0.1 um apart, because the macros'
+# M1 to M3 obstructions reach their edges and need 18 nm of space. The snap
+# to the tracks alone left 8 nm.
+set back_gap 0.1
+
 # buffers of FlexO instances, four macros each
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -36,7 +41,7 @@ proc snap {value pitch offset} {
   return [expr {ceil(($value - $offset) / $pitch - 1e-6) * $pitch + $offset}]
 }
 
-proc place_row {groups instances x y channel} {
+proc place_row {groups instances x y channel back_gap} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach instance $instances {
     # the two depth banks of one bit half face each other, so that they
@@ -58,7 +63,7 @@ proc place_row {groups instances x y channel} {
       place_macro -macro_name [$left getName] -location [list $x_left $y] -orientation MY -exact
       set x_right [snap [expr {$x_left + $width + $channel}] 0.048 0.0]
       place_macro -macro_name [$right getName] -location [list $x_right $y] -orientation R0 -exact
-      set x [expr {$x_right + $width}]
+      set x [expr {$x_right + $width + $back_gap}]
     }
   }
 }
@@ -67,8 +72,8 @@ set height [expr {[[[lindex [dict get $groups 0] 0] getMaster] getHeight] / doub
 set north_y [expr {floor(($core_uy - $height) / 0.048 + 1e-6) * 0.048}]
 set south_y [expr {ceil($core_ly / 0.048 - 1e-6) * 0.048}]
 set row_x [expr {$core_lx + $west_strip}]
-place_row $groups {0 1} $row_x $north_y $channel
-place_row $groups {2 3} $row_x $south_y $channel
+place_row $groups {0 1} $row_x $north_y $channel $back_gap
+place_row $groups {2 3} $row_x $south_y $channel $back_gap
 
 foreach instance {0 1 2 3} {
   foreach inst [dict get $groups $instance] {
