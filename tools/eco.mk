@@ -1,0 +1,66 @@
+# This file must be read after tools/pnr.mk, whose variables its rules name
+# as prerequisites.
+ECO_WORK ?= $(CURDIR)/build/eco
+ECO_BASE ?= $(PNR_RESULTS)/6_final.odb
+ECO_SDC := $(CURDIR)/constraints/func_eco.sdc
+ECO_THREADS ?= 4
+ECO_RESULTS := $(ECO_WORK)/results/asap7/demapper/base
+ECO_FINAL := $(ECO_WORK)/final
+ECO_INPUTS := $(ECO_SDC) $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc \
+  $(addprefix $(CURDIR)/eco/,eco.tcl pins.tcl common.tcl) $(PNR_CONFIG) \
+  $(addprefix $(CURDIR)/flow/,route.mk route_settings.tcl layer_rc.tcl)
+
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(ECO_WORK) YOSYS_EXE=/bin/false \
+  SDC_FILE=$(ECO_SDC) CONSTRAINTS_FILE=$(ECO_SDC) DONT_USE_CELLS='$(PNR_DONT_USE)' \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) ECO_BASE=$(ECO_BASE)
+
+.PHONY: eco eco-check eco-check-cases
+eco: $(ECO_FINAL)/demapper.def $(ECO_FINAL)/demapper.gds
+
+# The base database is written together with its DEF.
+$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/6_final.def ;
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) $(ECO_INPUTS)
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) do-gds
+
+$(ECO_FINAL)/demapper.def: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/demapper.v
+
+$(ECO_FINAL)/demapper.gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Pins and macros of the ECO against its base. The same check
+# must refuse the base itself, whose pcs_* pins are still on the east edge.
+ECO_CHECK_DIR := $(ECO_WORK)/check
+ECO_SNAPSHOT = $(PNR_EXE) -no_init -exit -threads $(ECO_THREADS) $(CURDIR)/eco/snapshot.tcl
+ECO_COMPARE = $(PNR_EXE) -no_init -exit -threads 1 $(CURDIR)/eco/check.tcl
+
+$(ECO_CHECK_DIR)/base.snapshot: $(ECO_BASE) $(CURDIR)/eco/common.tcl $(CURDIR)/eco/snapshot.tcl
+	mkdir -p $(@D)
+	SNAPSHOT_DB=$< SNAPSHOT_OUT=$@ $(ECO_SNAPSHOT) > $(ECO_CHECK_DIR)/base_snapshot.log 2>&1 \
+	  || { tail -n 20 $(ECO_CHECK_DIR)/base_snapshot.log; exit 1; }
+
+$(ECO_CHECK_DIR)/eco.snapshot: $(ECO_RESULTS)/6_final.def $(CURDIR)/eco/common.tcl $(CURDIR)/eco/snapshot.tcl
+	mkdir -p $(@D)
+	SNAPSHOT_DB=$(ECO_RESULTS)/6_final.odb SNAPSHOT_OUT=$@ $(ECO_SNAPSHOT) > $(ECO_CHECK_DIR)/eco_snapshot.log 2>&1 \
+	  || { tail -n 20 $(ECO_CHECK_DIR)/eco_snapshot.log; exit 1; }
+
+eco-check: $(ECO_CHECK_DIR)/base.snapshot $(ECO_CHECK_DIR)/eco.snapshot
+	CHECK_BASE=$(ECO_CHECK_DIR)/base.snapshot CHECK_ECO=$(ECO_CHECK_DIR)/eco.snapshot \
+	  $(ECO_COMPARE) > $(ECO_CHECK_DIR)/check.log 2>&1 || { grep '^fail' $(ECO_CHECK_DIR)/check.log; exit 1; }
+	grep '^pass\|^fail\|^figure' $(ECO_CHECK_DIR)/check.log
+
+eco-check-cases: $(ECO_CHECK_DIR)/base.snapshot
+	! CHECK_BASE=$(ECO_CHECK_DIR)/base.snapshot CHECK_ECO=$(ECO_CHECK_DIR)/base.snapshot \
+	  $(ECO_COMPARE) > $(ECO_CHECK_DIR)/check_bad.log 2>&1
+	grep '^fail' $(ECO_CHECK_DIR)/check_bad.log
