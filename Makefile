@@ -13,6 +13,9 @@ include tools/synth.mk
 # hand-off views of a routed database
 -include tools/views.mk
 
+# top-level timing ECO on the routed base
+-include tools/eco.mk
+
 # sign-off
 EARLY_INPUT ?= build/synth/demapper.v
 
