@@ -85,13 +85,53 @@ stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into chains after placement"
 
 # Power from the workload's steady traffic. The feed points stand for the
-# chip's supply bumps, 50 um apart, each on the nearest M9 strap of its net.
+# chip's supply bumps, 50 um apart on each rail, VDD and VSS alternating 25 um
+# apart along each row. Each bump is a 12 um pad, fed in squares of the strap
+# width on every M9 strap of its rail that lies wholly under the pad.
 [power]
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
-sources.VDD = [["M9", 19.98, 14.4], ["M9", 73.98, 14.4], ["M9", 127.98, 14.4], ["M9", 171.18, 14.4], ["M9", 19.98, 64.4], ["M9", 73.98, 64.4], ["M9", 127.98, 64.4], ["M9", 171.18, 64.4], ["M9", 19.98, 114.4], ["M9", 73.98, 114.4], ["M9", 127.98, 114.4], ["M9", 171.18, 114.4]]
-sources.VSS = [["M9", 25.38, 14.4], ["M9", 79.38, 14.4], ["M9", 122.58, 14.4], ["M9", 176.58, 14.4], ["M9", 25.38, 64.4], ["M9", 79.38, 64.4], ["M9", 122.58, 64.4], ["M9", 176.58, 64.4], ["M9", 25.38, 114.4], ["M9", 79.38, 114.4], ["M9", 122.58, 114.4], ["M9", 176.58, 114.4]]
+sources.VDD = [
+  ["M9", 24.78, 9.4], ["M9", 24.78, 11.4], ["M9", 24.78, 13.4], ["M9", 24.78, 15.4], ["M9", 24.78, 17.4], ["M9", 24.78, 19.4],
+  ["M9", 72.78, 9.4], ["M9", 72.78, 11.4], ["M9", 72.78, 13.4], ["M9", 72.78, 15.4], ["M9", 72.78, 17.4], ["M9", 72.78, 19.4],
+  ["M9", 78.78, 9.4], ["M9", 78.78, 11.4], ["M9", 78.78, 13.4], ["M9", 78.78, 15.4], ["M9", 78.78, 17.4], ["M9", 78.78, 19.4],
+  ["M9", 120.78, 9.4], ["M9", 120.78, 11.4], ["M9", 120.78, 13.4], ["M9", 120.78, 15.4], ["M9", 120.78, 17.4], ["M9", 120.78, 19.4],
+  ["M9", 126.78, 9.4], ["M9", 126.78, 11.4], ["M9", 126.78, 13.4], ["M9", 126.78, 15.4], ["M9", 126.78, 17.4], ["M9", 126.78, 19.4],
+  ["M9", 174.78, 9.4], ["M9", 174.78, 11.4], ["M9", 174.78, 13.4], ["M9", 174.78, 15.4], ["M9", 174.78, 17.4], ["M9", 174.78, 19.4],
+  ["M9", 24.78, 59.4], ["M9", 24.78, 61.4], ["M9", 24.78, 63.4], ["M9", 24.78, 65.4], ["M9", 24.78, 67.4], ["M9", 24.78, 69.4],
+  ["M9", 72.78, 59.4], ["M9", 72.78, 61.4], ["M9", 72.78, 63.4], ["M9", 72.78, 65.4], ["M9", 72.78, 67.4], ["M9", 72.78, 69.4],
+  ["M9", 78.78, 59.4], ["M9", 78.78, 61.4], ["M9", 78.78, 63.4], ["M9", 78.78, 65.4], ["M9", 78.78, 67.4], ["M9", 78.78, 69.4],
+  ["M9", 120.78, 59.4], ["M9", 120.78, 61.4], ["M9", 120.78, 63.4], ["M9", 120.78, 65.4], ["M9", 120.78, 67.4], ["M9", 120.78, 69.4],
+  ["M9", 126.78, 59.4], ["M9", 126.78, 61.4], ["M9", 126.78, 63.4], ["M9", 126.78, 65.4], ["M9", 126.78, 67.4], ["M9", 126.78, 69.4],
+  ["M9", 174.78, 59.4], ["M9", 174.78, 61.4], ["M9", 174.78, 63.4], ["M9", 174.78, 65.4], ["M9", 174.78, 67.4], ["M9", 174.78, 69.4],
+  ["M9", 24.78, 109.4], ["M9", 24.78, 111.4], ["M9", 24.78, 113.4], ["M9", 24.78, 115.4], ["M9", 24.78, 117.4], ["M9", 24.78, 119.4],
+  ["M9", 72.78, 109.4], ["M9", 72.78, 111.4], ["M9", 72.78, 113.4], ["M9", 72.78, 115.4], ["M9", 72.78, 117.4], ["M9", 72.78, 119.4],
+  ["M9", 78.78, 109.4], ["M9", 78.78, 111.4], ["M9", 78.78, 113.4], ["M9", 78.78, 115.4], ["M9", 78.78, 117.4], ["M9", 78.78, 119.4],
+  ["M9", 120.78, 109.4], ["M9", 120.78, 111.4], ["M9", 120.78, 113.4], ["M9", 120.78, 115.4], ["M9", 120.78, 117.4], ["M9", 120.78, 119.4],
+  ["M9", 126.78, 109.4], ["M9", 126.78, 111.4], ["M9", 126.78, 113.4], ["M9", 126.78, 115.4], ["M9", 126.78, 117.4], ["M9", 126.78, 119.4],
+  ["M9", 174.78, 109.4], ["M9", 174.78, 111.4], ["M9", 174.78, 113.4], ["M9", 174.78, 115.4], ["M9", 174.78, 117.4], ["M9", 174.78, 119.4]
+]
+sources.VSS = [
+  ["M9", 3.78, 9.4], ["M9", 3.78, 11.4], ["M9", 3.78, 13.4], ["M9", 3.78, 15.4], ["M9", 3.78, 17.4], ["M9", 3.78, 19.4],
+  ["M9", 45.78, 9.4], ["M9", 45.78, 11.4], ["M9", 45.78, 13.4], ["M9", 45.78, 15.4], ["M9", 45.78, 17.4], ["M9", 45.78, 19.4],
+  ["M9", 51.78, 9.4], ["M9", 51.78, 11.4], ["M9", 51.78, 13.4], ["M9", 51.78, 15.4], ["M9", 51.78, 17.4], ["M9", 51.78, 19.4],
+  ["M9", 99.78, 9.4], ["M9", 99.78, 11.4], ["M9", 99.78, 13.4], ["M9", 99.78, 15.4], ["M9", 99.78, 17.4], ["M9", 99.78, 19.4],
+  ["M9", 147.78, 9.4], ["M9", 147.78, 11.4], ["M9", 147.78, 13.4], ["M9", 147.78, 15.4], ["M9", 147.78, 17.4], ["M9", 147.78, 19.4],
+  ["M9", 153.78, 9.4], ["M9", 153.78, 11.4], ["M9", 153.78, 13.4], ["M9", 153.78, 15.4], ["M9", 153.78, 17.4], ["M9", 153.78, 19.4],
+  ["M9", 3.78, 59.4], ["M9", 3.78, 61.4], ["M9", 3.78, 63.4], ["M9", 3.78, 65.4], ["M9", 3.78, 67.4], ["M9", 3.78, 69.4],
+  ["M9", 45.78, 59.4], ["M9", 45.78, 61.4], ["M9", 45.78, 63.4], ["M9", 45.78, 65.4], ["M9", 45.78, 67.4], ["M9", 45.78, 69.4],
+  ["M9", 51.78, 59.4], ["M9", 51.78, 61.4], ["M9", 51.78, 63.4], ["M9", 51.78, 65.4], ["M9", 51.78, 67.4], ["M9", 51.78, 69.4],
+  ["M9", 99.78, 59.4], ["M9", 99.78, 61.4], ["M9", 99.78, 63.4], ["M9", 99.78, 65.4], ["M9", 99.78, 67.4], ["M9", 99.78, 69.4],
+  ["M9", 147.78, 59.4], ["M9", 147.78, 61.4], ["M9", 147.78, 63.4], ["M9", 147.78, 65.4], ["M9", 147.78, 67.4], ["M9", 147.78, 69.4],
+  ["M9", 153.78, 59.4], ["M9", 153.78, 61.4], ["M9", 153.78, 63.4], ["M9", 153.78, 65.4], ["M9", 153.78, 67.4], ["M9", 153.78, 69.4],
+  ["M9", 3.78, 109.4], ["M9", 3.78, 111.4], ["M9", 3.78, 113.4], ["M9", 3.78, 115.4], ["M9", 3.78, 117.4], ["M9", 3.78, 119.4],
+  ["M9", 45.78, 109.4], ["M9", 45.78, 111.4], ["M9", 45.78, 113.4], ["M9", 45.78, 115.4], ["M9", 45.78, 117.4], ["M9", 45.78, 119.4],
+  ["M9", 51.78, 109.4], ["M9", 51.78, 111.4], ["M9", 51.78, 113.4], ["M9", 51.78, 115.4], ["M9", 51.78, 117.4], ["M9", 51.78, 119.4],
+  ["M9", 99.78, 109.4], ["M9", 99.78, 111.4], ["M9", 99.78, 113.4], ["M9", 99.78, 115.4], ["M9", 99.78, 117.4], ["M9", 99.78, 119.4],
+  ["M9", 147.78, 109.4], ["M9", 147.78, 111.4], ["M9", 147.78, 113.4], ["M9", 147.78, 115.4], ["M9", 147.78, 117.4], ["M9", 147.78, 119.4],
+  ["M9", 153.78, 109.4], ["M9", 153.78, 111.4], ["M9", 153.78, 113.4], ["M9", 153.78, 115.4], ["M9", 153.78, 117.4], ["M9", 153.78, 119.4]
+]
 
 # Pins and their order are left out, because the pcs_* pins move. The ECO's
 # own check (make eco-check) holds their new order and the other pins.
