@@ -23,8 +23,28 @@ EARLY_INPUT ?= build/synth/demapper.v
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only design,bench
 
-signoff:
+# Every level from the checkout to GDS, the ECO included, then the sign-off
+# command on each and the project's own scripts. Run it as make -k signoff,
+# so that one failure does not hide the others.
+ECO_CONFIG ?= signoff/demapper_eco.toml
+
+.PHONY: signoff-base signoff-eco signoff-scripts
+signoff: signoff-base signoff-eco signoff-scripts
+
+signoff-base: layout
 	signoff run $(CONFIG) -j $(THREADS)
+
+signoff-eco: eco signoff-base
+	signoff run $(ECO_CONFIG) -j $(THREADS)
+
+signoff-scripts: layout eco
+	$(MAKE) xsim XSIM_ARGS=+test=line_reset
+	$(MAKE) xsim-cases
+	$(MAKE) scan-flush scan-flush-cases port-registers
+	$(MAKE) check-reset-fanout RESET_FANOUT_DEF=$(PNR_FINAL)/demapper.def
+	$(MAKE) check-reset-fanout-cases
+	$(MAKE) eco-check eco-check-cases
+	$(MAKE) views
 
 early:
 	signoff run $(CONFIG) -j $(THREADS) --early $(EARLY_INPUT)
