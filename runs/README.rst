@@ -60,5 +60,14 @@ Each row is one run of the flow that decided something. Placement runs use ideal
      - n/a
      - 5 router, 0 DRC
      - 8,682
+   * - :doc:`second_pass`, review RTL, new outline, kit macro abstract, sized grid
+     - a7948d4
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +123.2 (SS, routed)
+     - 0
+     - +5.0 func, +4.3 shift (FF)
+     - 2
+     - 0 router, 0 DRC
+     - 9,451
 
-The sign-off figures of whole runs go into ``signoff.csv`` beside this table once routing, DRC and drop pass.
+``signoff.csv`` beside this table holds the figures of the second pass's whole sign-off run, written by ``signoff run --record``. Later runs are compared with it.
