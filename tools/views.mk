@@ -12,7 +12,7 @@ VIEWS_OTHER_MODES ?= shift
 VIEWS_CORNERS ?= slow typical fast
 
 # The signal layers are closed whole, and the straps of M8 and M9 are kept
-# as drawn, because the chip routes over the block on those two layers.
+# as drawn, where the chip joins its bumps to them.
 VIEWS_LEF_ARGS ?= -edge_detail 0
 
 VIEWS_DIR = $(abspath $(VIEWS_OUT))
