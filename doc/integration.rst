@@ -12,9 +12,9 @@ Boundary
    * - item
      - value
    * - signal layers
-     - M1 to M7; the chip routes over the block on M8 and M9 only
+     - M1 to M7 inside the block; M8 and M9 carry its supply mesh, which leaves no room for chip wires over it
    * - supply
-     - ``VDD`` and ``VSS`` on the M9 mesh, 1.6 um straps every 10.8 um
+     - ``VDD`` and ``VSS`` on the M8 and M9 mesh, 2.0 um straps every 6.0 um, the rails alternating 3.0 um apart
    * - west pins
      - ``rx_*`` over the whole edge, instance 0 at the north end, bit 127 first, on M4 and M6
    * - east pins
@@ -127,7 +127,7 @@ The views that the chip needs are written from a routed database by ``make views
      - timing model at FF, 0.77 V, 0 °C
      - as above, with the fast libraries
 
-M1 to M7 are obstructed over the whole outline, and M8 and M9 only by the block's own straps, so that the chip can route over the block on M8 and M9 between them.
+M1 to M7 are obstructed over the whole outline, and M8 and M9 carry the block's own straps as drawn. The straps leave 1 um between them, too little for a chip wire beside a 2 um strap, so the chip routes around the block on those layers and joins its bumps to the straps.
 
 The timing models are written from the functional constraints with the ``set_driving_cell`` lines removed. Those lines name the slow library, which the sessions of the other corners do not load, and a driver on the clock port would be counted into every arc of the model. The chip gives the ports its own drivers. Each model is written in a session that loads its own corner alone. With the slow and fast corners loaded together, the fast model took the slow corner's minimum period of ``line_clk`` (800 ps in place of 459 ps). A fast model that carries slow figures hides hold misses at the top.
 

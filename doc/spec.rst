@@ -327,6 +327,6 @@ The M8 and M9 mesh carries the current of the macro rows from the bumps, and nea
 
 The M5 straps cross every M4 supply pin of the macros and rise to each M8 strap of their rail through stacks of two cut rows. At 2.16 um between straps of a rail, every macro (8.36 um wide) gets three or four straps of each rail and 15 to 24 stacks, so its 12.7 mA leaves under 1 mA in each stack. The stacks keep two cut rows so that their M6 and M7 pads stay small where the wires out of the pin channels cross the macros. No M5 strap crosses the east region, which keeps its vertical tracks for the gearbox.
 
-The M7 risers join the rails to M8 through stacks on the signal tracks. With an M8 strap of each rail every 6 um, the busiest riser carries 0.55 mA, which drops about 2 mV on the 3 um to the strap, so the risers keep their 0.16 um and the east region its M7 tracks. The rails in a pin channel are cut off by the macros on both sides, so the grid generator adds a riser of each rail there.
+The M7 risers join the rails to M8 through stacks on the signal tracks. With an M8 strap of each rail every 6 um, the busiest riser carries 0.35 mA with the bumps fed as pads (0.55 mA fed at one point per bump), which drops at most about 2 mV on the 3 um to the strap, so the risers keep their 0.16 um and the east region its M7 tracks. The rails in a pin channel are cut off by the macros on both sides, so the grid generator adds a riser of each rail there.
 
 The analysis feeds each rail at the chip's supply bumps, 50 um apart on each rail. VDD bumps stand at x = 25, 75, 125 and 175 um and VSS bumps at x = 0, 50, 100 and 150 um, alternating 25 um apart along rows at y = 14.4, 64.4 and 114.4 um. Each bump is a 12 um square pad, under half the bump pitch, and feeds every M9 strap of its rail that lies wholly under it (one or two), in squares of the strap width. The VSS bumps on the west edge are shared with the neighbouring block.

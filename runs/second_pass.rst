@@ -24,7 +24,7 @@ The outline was derived again at 48%, 4.5 um wider and 3.5 um taller, which keep
 
 Macro abstract. The first pass's layout read a copy of the register file's LEF with its M4 supply rectangles cut back, while sign-off reads the kit's LEF. On the committed flow's layout, both the router's checker and OpenROAD's found five spacing faults with the kit's abstract and none with the copy, so the copy hid real faults. The layout now reads the kit's abstract. Via cuts between M4 and M5 are barred over each macro's pin strip, so every pin is entered along its M4 track, since the pad of a via at the pin centre came within 13 nm of the supply rectangles. The backs of neighbouring macro pairs stand 0.1 um apart for the 18 nm that their M1 to M3 obstructions need.
 
-Grid. The first pass dropped 11.8% (VDD) and 14.0% (VSS). A scratch analysis of that layout put two thirds of the drop in the M8 and M9 mesh and a quarter in the macros' via stacks, and about 1 mV in the M7 risers. The mesh now has 2 um straps every 6 um on both layers, and the macro M5 straps stand every 2.16 um, so that every macro gets three or four straps of each rail. Each bump is fed as a 12 um pad on every M9 strap of its rail under it, instead of at one point. On the layout of the frozen netlist with the new grid, single points read 3.35% and 4.15%, and 12 um pads 2.38% and 2.44%, so the sign-off figure rests on the pad model stated in the specification.
+Grid. The first pass dropped 11.8% (VDD) and 14.0% (VSS). A scratch analysis of that layout put two thirds of the drop in the M8 and M9 mesh and a quarter in the macros' via stacks, and about 1 mV in the M7 risers. The mesh now has 2 um straps every 6 um on both layers, and the macro M5 straps stand every 2.16 um, so that every macro gets three or four straps of each rail. Each bump is fed as a 12 um pad on every M9 strap of its rail under it, instead of at one point. On this pass's layout, a sign-off run of power and drop alone with one point per bump read 3.49% (VDD) and 4.34% (VSS), both at macro clock buffers by the north edge, against 2.36% and 2.12% with 12 um pads, so the sign-off figure rests on the pad model stated in the specification.
 
 Figures
 -------
@@ -88,5 +88,5 @@ Notes and open points
 
 - Global route left 2 tracks of overflow (one horizontal, one vertical) above the south row's first pin channel, and detailed routing was clean.
 - Every figure near the SRAMs rests on their typical-only timing view and on their Liberty power plus the 3 mW per SRAM of the limits (8.9 mW each, 143 mW for the 16), which is more than the specification's 3 mW per SRAM. Power and drop are therefore estimates, on the high side.
-- The drop passes with the bumps modelled as 12 um pads. With one point per bump it would be 3.35% and 4.15% on this grid. The bump pad size is the chip's to confirm.
+- The drop passes with the bumps modelled as 12 um pads. With one point per bump it reads 3.49% and 4.34% on this layout. The bump pad size is the chip's to confirm.
 - The project's own equivalence target serves the placed netlist in CI. Applied to the final netlists of the first pass's base and its ECO, it refused both alike (1,103 registers without a partner), so it was not used on final netlists, and it was not run on this pass's. Sign-off's ``equiv`` and ``rtl`` checks prove this pass's final netlist.
