@@ -88,7 +88,7 @@ The ECO is a scripted stage on the routed database of the base, so it is rebuilt
 Hand-off views
 --------------
 
-The views that the chip needs are written from a routed database by ``make views``. It reads the database named by ``VIEWS_DB``, the base's routed result unless told otherwise, and writes to ``VIEWS_OUT`` (``build/views/base``). The ECO's views are made by the same target with the ECO's database, its functional mode (``VIEWS_MODE=func_eco``) and a folder of their own.
+The views that the chip needs are written from a routed database by ``make views``. It reads the database named by ``VIEWS_DB``, the base's routed result unless told otherwise, and writes to ``VIEWS_OUT`` (``build/views/base``). The ECO's views are made by the same target with the ECO's database, the constraints that its stage wrote (``VIEWS_SDC``, its ``6_1_fill.sdc``), its functional mode (``VIEWS_MODE=func_eco``) and a folder of their own (``VIEWS_OUT=build/views/eco``).
 
 .. list-table:: Views of one database
    :header-rows: 1

@@ -70,4 +70,14 @@ Each row is one run of the flow that decided something. Placement runs use ideal
      - 0 router, 0 DRC
      - 9,451
 
-``signoff.csv`` beside this table holds the figures of the second pass's whole sign-off run, written by ``signoff run --record``. Later runs are compared with it.
+   * - :doc:`eco`, output bus to the south edge, ECO budgets
+     - a7948d4 (base)
+     - GDS, whole sign-off run of the ECO configuration, SIGNOFF PASS
+     - +80.3 (SS, routed)
+     - 0
+     - +5.4 func_eco, +4.3 shift (FF)
+     - n/a
+     - 0 router, 0 DRC
+     - 9,458
+
+``signoff.csv`` beside this table holds the figures of the second pass's and the ECO's whole sign-off runs, written by ``signoff run --record``. Later runs are compared with it.
