@@ -31,12 +31,27 @@ VIEWS_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_OUT=$(VIEWS_DIR) VIEWS_LEF_ARGS='$(VIEWS_LEF_ARGS)'
 
+# pcs_* pins: middle two thirds of the east edge on the base, east half of
+# the south edge on the ECO, slot 0 first in both
+VIEWS_EDGE ?= east:0.1667:0.8333
+VIEWS_ECO_EDGE := south:0.5:1.0
+
 VIEWS_CHECK = python3 scripts/check_views.py --netlist $(VIEWS_DIR)/demapper.v \
-  --lef $(VIEWS_DIR)/demapper.lef $(addprefix --lib ,$(VIEWS_LIBS)) $(VIEWS_FILES)
+  --lef $(VIEWS_DIR)/demapper.lef --edge $(VIEWS_EDGE) $(addprefix --lib ,$(VIEWS_LIBS)) $(VIEWS_FILES)
 
-.PHONY: views check-views check-views-cases
+.PHONY: views views-revision views-eco check-views check-views-cases check-views-edge-cases
 
-views: $(VIEWS_FILES)
+# both revisions, each from its own routed database
+views: layout eco
+	$(MAKE) views-revision
+	$(MAKE) views-eco
+
+views-eco:
+	$(MAKE) views-revision VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+	  VIEWS_GDS=$(ECO_RESULTS)/6_final.gds VIEWS_OUT=build/views/eco VIEWS_MODE=func_eco \
+	  VIEWS_EDGE=$(VIEWS_ECO_EDGE)
+
+views-revision: $(VIEWS_FILES)
 	$(VIEWS_CHECK)
 
 $(VIEWS_DIR)/demapper.gds: $(VIEWS_GDS)
@@ -79,3 +94,12 @@ check-views-cases:
 	! python3 scripts/check_views.py --netlist tests/cases/views_bad.v --lef tests/cases/views_bad.lef \
 	  --lib tests/cases/views_bad.lib > $(VIEWS_WORK)/check_views_bad.log 2>&1
 	grep '^fail lef' $(VIEWS_WORK)/check_views_bad.log
+
+# Each revision's LEF must fail against the other's pin edge.
+check-views-edge-cases:
+	! python3 scripts/check_views.py --netlist build/views/base/demapper.v --lef build/views/base/demapper.lef \
+	  --lib build/views/base/demapper_slow.lib --edge $(VIEWS_ECO_EDGE) > build/views/base_edge_bad.log 2>&1
+	grep '^fail edge' build/views/base_edge_bad.log
+	! python3 scripts/check_views.py --netlist build/views/eco/demapper.v --lef build/views/eco/demapper.lef \
+	  --lib build/views/eco/demapper_slow.lib --edge $(VIEWS_EDGE) > build/views/eco_edge_bad.log 2>&1
+	grep '^fail edge' build/views/eco_edge_bad.log
