@@ -25,17 +25,24 @@ bench:
 
 # Every level from the checkout to GDS, the ECO included, then the sign-off
 # command on each and the project's own scripts. Run it as make -k signoff,
-# so that one failure does not hide the others.
+# so that one failure does not hide the others. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv, and SIGNOFF_THREADS sets the command's cores
+# without changing the threads of synthesis.
 ECO_CONFIG ?= signoff/demapper_eco.toml
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-base signoff-eco signoff-scripts
 signoff: signoff-base signoff-eco signoff-scripts
 
-signoff-base: layout
-	signoff run $(CONFIG) -j $(THREADS)
+# one whole sign-off run at a time, and a failed base does not stop the ECO
+.NOTPARALLEL: signoff
 
-signoff-eco: eco signoff-base
-	signoff run $(ECO_CONFIG) -j $(THREADS)
+signoff-base: layout
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+signoff-eco: eco
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-scripts: layout eco
 	$(MAKE) xsim XSIM_ARGS=+test=line_reset
@@ -44,7 +51,7 @@ signoff-scripts: layout eco
 	$(MAKE) check-reset-fanout RESET_FANOUT_DEF=$(PNR_FINAL)/demapper.def
 	$(MAKE) check-reset-fanout-cases
 	$(MAKE) eco-check eco-check-cases
-	$(MAKE) views
+	$(MAKE) views check-views-edge-cases
 
 early:
 	signoff run $(CONFIG) -j $(THREADS) --early $(EARLY_INPUT)

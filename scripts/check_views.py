@@ -49,23 +49,80 @@ def netlist_ports(path):
 
 
 def lef_pins(path):
-    """Name of the macro and its signal pins."""
-    macro, pin = None, None
-    pins, supplies = set(), set()
+    """Name of the macro, its size, and the centre of each signal pin's first shape."""
+    macro, pin, size = None, None, None
+    pins, supplies = {}, set()
     for line in open(path):
         words = line.split()
         if len(words) < 2:
             continue
         if words[0] == "MACRO":
             macro = words[1]
+        elif words[0] == "SIZE" and len(words) >= 4:
+            size = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
             pin = words[1]
-            pins.add(pin)
+            pins[pin] = None
         elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
             supplies.add(pin)
+        elif words[0] == "RECT" and pin and pins[pin] is None and len(words) >= 5:
+            x1, y1, x2, y2 = (float(word) for word in words[1:5])
+            pins[pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
         elif words[0] == "END" and words[1] == pin:
             pin = None
-    return macro, pins - supplies
+    for name in supplies:
+        del pins[name]
+    return macro, size, pins
+
+
+def pcs_order():
+    """Output pins in slot order: valid of each half, marker, lane and block, high bit first."""
+    order = []
+    for slot in range(8):
+        if slot % 4 == 0:
+            order.append(f"pcs_valid[{slot // 4}]")
+        order.append(f"pcs_marker[{slot}]")
+        order += [f"pcs_lane[{bit}]" for bit in range(4 * slot + 3, 4 * slot - 1, -1)]
+        order += [f"pcs_block[{bit}]" for bit in range(66 * slot + 65, 66 * slot - 1, -1)]
+    return order
+
+
+def check_edge(spec, size, pins):
+    """The pcs_* pins on one edge, inside a span of it, in slot order.
+
+    The span is given in fractions of the edge, counted from its north end
+    on the east and west edges and from its west end on the north and south
+    edges, which is where slot 0 must stand."""
+    side, start, end = spec.split(":")
+    start, end = float(start), float(end)
+    width, height = size
+    tolerance = 1.0
+    order = pcs_order()
+    missing = [name for name in order if pins.get(name) is None]
+    if missing:
+        result("edge pcs", False, f"no shape for {names(missing)}")
+        return
+    length = height if side in ("east", "west") else width
+    wrong_side, outside, along = [], [], []
+    for name in order:
+        x, y = pins[name]
+        edge_distance = {"east": width - x, "west": x, "north": height - y, "south": y}[side]
+        position = height - y if side in ("east", "west") else x
+        if edge_distance > tolerance:
+            wrong_side.append(name)
+        if not start * length - tolerance <= position <= end * length + tolerance:
+            outside.append(name)
+        along.append(position)
+    reversed_pairs = [order[index] for index in range(1, len(order)) if along[index] < along[index - 1]]
+    detail = (f"{len(order)} pins on the {side} edge between {min(along):.2f} and {max(along):.2f} um "
+              f"of {length:.2f} (span {start * length:.2f} to {end * length:.2f})")
+    if wrong_side:
+        detail += f", off the edge: {names(wrong_side)}"
+    if outside:
+        detail += f", outside the span: {names(outside)}"
+    if reversed_pairs:
+        detail += f", out of slot order at {names(reversed_pairs)}"
+    result("edge pcs", not wrong_side and not outside and not reversed_pairs, detail)
 
 
 def liberty(path):
@@ -106,6 +163,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--edge", help="SIDE:FROM:TO, the span of one edge that holds the pcs_* pins")
     parser.add_argument("views", nargs="*", help="further view files, each of which must not be empty")
     args = parser.parse_args()
 
@@ -119,7 +177,8 @@ def main():
     design, ports = netlist_ports(args.netlist)
     result("netlist", bool(ports), f"module {design}, {len(ports)} ports")
 
-    macro, pins = lef_pins(args.lef)
+    macro, size, pin_shapes = lef_pins(args.lef)
+    pins = set(pin_shapes)
     missing, extra = ports - pins, pins - ports
     detail = f"macro {macro}, {len(pins)} signal pins"
     if missing:
@@ -127,6 +186,11 @@ def main():
     if extra:
         detail += f", has no port for {names(extra)}"
     result("lef", macro == design and not missing and not extra, detail)
+    if args.edge:
+        if size is None:
+            result("edge pcs", False, "the LEF gives no SIZE")
+        else:
+            check_edge(args.edge, size, pin_shapes)
 
     for path in args.lib:
         view = os.path.basename(path)
