@@ -53,6 +53,16 @@ signoff-scripts: layout eco
 	$(MAKE) eco-check eco-check-cases
 	$(MAKE) views check-views-edge-cases
 
+# Static drop of the routed base with each bump fed at one point on its
+# nearest strap instead of over a 12 um pad, for comparison with the pad
+# model of the sign-off configuration.
+IR_POINTS_DIR := build/ir_points
+.PHONY: ir-points
+ir-points: layout
+	mkdir -p $(IR_POINTS_DIR)
+	python3 scripts/point_feed.py $(CONFIG) > $(IR_POINTS_DIR)/demapper.toml
+	signoff run $(IR_POINTS_DIR)/demapper.toml -j $(SIGNOFF_THREADS) --only power,ir --out build/signoff/demapper-points
+
 early:
 	signoff run $(CONFIG) -j $(THREADS) --early $(EARLY_INPUT)
 
