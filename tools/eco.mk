@@ -15,7 +15,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(ECO_SDC) CONSTRAINTS_FILE=$(ECO_SDC) DONT_USE_CELLS='$(PNR_DONT_USE)' \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) ECO_BASE=$(ECO_BASE)
 
-.PHONY: eco eco-check eco-check-cases
+.PHONY: eco eco-check eco-check-cases eco-port-registers
 eco: $(ECO_FINAL)/demapper.def $(ECO_FINAL)/demapper.gds
 
 # The base database is written together with its DEF.
@@ -64,3 +64,8 @@ eco-check-cases: $(ECO_CHECK_DIR)/base.snapshot
 	! CHECK_BASE=$(ECO_CHECK_DIR)/base.snapshot CHECK_ECO=$(ECO_CHECK_DIR)/base.snapshot \
 	  $(ECO_COMPARE) > $(ECO_CHECK_DIR)/check_bad.log 2>&1
 	grep '^fail' $(ECO_CHECK_DIR)/check_bad.log
+
+# clock arrival and hold of the port registers on the ECO's database
+eco-port-registers: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) NUM_CORES=3 run RUN_SCRIPT=$(CURDIR)/scripts/port_registers.tcl RUN_LOG_NAME_STEM=port_registers \
+	  PORT_REGISTERS_SDC=$(ECO_RESULTS)/6_1_fill.sdc
