@@ -50,7 +50,7 @@ signoff-scripts: layout eco
 	$(MAKE) scan-flush scan-flush-cases port-registers
 	$(MAKE) check-reset-fanout RESET_FANOUT_DEF=$(PNR_FINAL)/demapper.def
 	$(MAKE) check-reset-fanout-cases
-	$(MAKE) eco-check eco-check-cases
+	$(MAKE) eco-check eco-check-cases eco-port-registers
 	$(MAKE) views check-views-edge-cases
 
 # Static drop of the routed base with each bump fed at one point on its

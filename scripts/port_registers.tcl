@@ -1,5 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+# the ECO's stage writes its constraints with the fill database
+if {[info exists ::env(PORT_REGISTERS_SDC)]} {
+  load_design 6_final.odb $::env(PORT_REGISTERS_SDC)
+} else {
+  load_design 6_final.odb 6_final.sdc
+}
 source [file dirname [info script]]/../flow/stage_report.tcl
 
 set offset_limit 30.0
@@ -42,6 +47,33 @@ dict for {clock by_corner} $arrivals {
       foreach entry [lrange $late 0 9] {
         puts "  $entry"
       }
+      incr failures
+    } else {
+      puts "pass $line"
+    }
+  }
+}
+
+# hold at the port registers, inputs to their first flops and last flops to outputs
+set groups [list inputs [get_ports {rx_* ring_in_*}] outputs [get_ports {pcs_* ring_out_*}]]
+foreach corner [stage::corners] {
+  foreach {side ports} $groups {
+    if {$side eq "inputs"} {
+      set paths [find_timing_paths -from $ports -path_delay min -corner $corner -group_path_count 1]
+    } else {
+      set paths [find_timing_paths -to $ports -path_delay min -corner $corner -group_path_count 1]
+    }
+    if {[llength $paths] == 0} {
+      puts "fail hold $side $corner: no path found"
+      incr failures
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set line [format "hold %s %s: worst slack %+.1f ps at %s" $side $corner $slack \
+      [get_full_name [get_property $path endpoint]]]
+    if {$slack < 0} {
+      puts "fail $line"
       incr failures
     } else {
       puts "pass $line"
