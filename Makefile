@@ -57,10 +57,11 @@ signoff-scripts: layout eco
 # nearest strap instead of over a 12 um pad, for comparison with the pad
 # model of the sign-off configuration.
 IR_POINTS_DIR := build/ir_points
+IR_POINTS_BUMPS := --bumps VDD=25,75,125,175 --bumps VSS=0,50,100,150
 .PHONY: ir-points
 ir-points: layout
 	mkdir -p $(IR_POINTS_DIR)
-	python3 scripts/point_feed.py $(CONFIG) > $(IR_POINTS_DIR)/demapper.toml
+	python3 scripts/point_feed.py $(IR_POINTS_BUMPS) $(CONFIG) > $(IR_POINTS_DIR)/demapper.toml
 	signoff run $(IR_POINTS_DIR)/demapper.toml -j $(SIGNOFF_THREADS) --only power,ir --out build/signoff/demapper-points
 
 early:

@@ -21,11 +21,16 @@ def pads(points, pitch):
     return groups
 
 
-def centre_point(group):
-    """One point on the pad's strap nearest its centroid (the first on a tie), at the centroid's height."""
+def centre_point(group, bumps):
+    """One point on the pad's strap nearest its bump's centre, at the pad's mid height.
+
+    The straps under a pad do not give its centre where two of them lie
+    under it, so the bump column is the one of the given x positions that
+    lies nearest the points' centroid."""
     x = sum(point[1] for point in group) / len(group)
     y = sum(point[2] for point in group) / len(group)
-    layer, strap, _ = min(group, key=lambda point: abs(point[1] - x))
+    bump = min(bumps, key=lambda column: abs(column - x))
+    layer, strap, _ = min(group, key=lambda point: abs(point[1] - bump))
     return layer, strap, round(y, 3)
 
 
@@ -33,13 +38,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("config")
     parser.add_argument("--pad", type=float, default=12.0, help="pad size in um")
+    parser.add_argument("--bumps", action="append", default=[], required=True,
+                        help="RAIL=X,X,...: x of the bump columns of one rail in um")
     args = parser.parse_args()
 
     text = open(args.config).read()
     sources = tomllib.loads(text)["power"]["sources"]
+    columns = {}
+    for entry in args.bumps:
+        rail, listed = entry.split("=")
+        columns[rail] = [float(x) for x in listed.split(",")]
     for rail, points in sources.items():
+        if rail not in columns:
+            sys.exit(f"point_feed: no bump columns given for {rail}")
         groups = pads(points, args.pad)
-        chosen = [centre_point(group) for group in groups]
+        chosen = [centre_point(group, columns[rail]) for group in groups]
         listed = ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in chosen)
         block = re.compile(rf"^sources\.{rail} = \[.*?^\]", re.M | re.S)
         text, count = block.subn(f"sources.{rail} = [{listed}]", text)
