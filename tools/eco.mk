@@ -68,4 +68,4 @@ eco-check-cases: $(ECO_CHECK_DIR)/base.snapshot
 # clock arrival and hold of the port registers on the ECO's database
 eco-port-registers: $(ECO_RESULTS)/6_final.def
 	$(ECO_FLOW) NUM_CORES=3 run RUN_SCRIPT=$(CURDIR)/scripts/port_registers.tcl RUN_LOG_NAME_STEM=port_registers \
-	  PORT_REGISTERS_SDC=$(ECO_RESULTS)/6_1_fill.sdc
+	  PORT_REGISTERS_SDC=6_1_fill.sdc
