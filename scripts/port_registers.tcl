@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-# the ECO's stage writes its constraints with the fill database
+# the ECO stage writes its constraints with the fill database, named here
+# within the results folder
 if {[info exists ::env(PORT_REGISTERS_SDC)]} {
   load_design 6_final.odb $::env(PORT_REGISTERS_SDC)
 } else {
