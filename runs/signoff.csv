@@ -13,7 +13,7 @@ demapper,exceptions,23
 demapper,hold_slack_ns,0.004292
 demapper,max_delays_ns,4.862
 demapper,period_ns,0.931
-demapper,power_mw,181.59
+demapper,power_mw,133.59
 demapper,setup_slack_ns,0.123163
 demapper,synth_cells,50543
 demapper,timed_endpoints,54352
@@ -33,7 +33,7 @@ demapper_eco,exceptions,23
 demapper_eco,hold_slack_ns,0.004318
 demapper_eco,max_delays_ns,4.862
 demapper_eco,period_ns,0.931
-demapper_eco,power_mw,182.491
+demapper_eco,power_mw,134.491
 demapper_eco,setup_slack_ns,0.080269
 demapper_eco,synth_cells,50543
 demapper_eco,timed_endpoints,54352
