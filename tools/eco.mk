@@ -18,9 +18,6 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: eco eco-check eco-check-cases eco-port-registers
 eco: $(ECO_FINAL)/demapper.def $(ECO_FINAL)/demapper.gds
 
-# The base database is written together with its DEF.
-$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/6_final.def ;
-
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) $(ECO_INPUTS)
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco
 

@@ -112,7 +112,7 @@ route: $(PNR_RESULTS)/5_route.odb
 $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
 	$(PNR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_route.odb $(PNR_FINAL_INPUTS)
+$(PNR_RESULTS)/6_final.def $(PNR_RESULTS)/6_final.odb &: $(PNR_RESULTS)/5_route.odb $(PNR_FINAL_INPUTS)
 	$(PNR_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(PNR_FLOW) elapsed
 
