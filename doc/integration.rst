@@ -1,96 +1,66 @@
 Integration notes
 =================
 
-The demapper is a hard block of 184.0 by 132.3 um, placed with its west edge against the FEC decoder and its east edge against the client FEC encoder. There is one per line port, so the chip carries two. Ports and registers are described in :doc:`interface`.
+The demapper is a hard block of 183.978 by 132.3 um, placed with its west edge against the FEC decoder. There is one per line port, so the chip carries two. It ships in two revisions from the same RTL, the same macro placement and the same clock tree. The base has its output bus on the east edge, for a client FEC encoder to the east. The ECO moves the output bus to the south edge and takes wider port budgets, for an encoder to the south. Ports, the ring protocol and the registers are described in :doc:`interface`, and the figures below come from the runs listed in the README, which names their commit.
 
-Boundary
---------
+Outline and pins
+----------------
+
+The origin is the lower left corner of the outline. Pins are placed by script, so each revision's LEF gives their exact positions.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value
-   * - signal layers
-     - M1 to M7 inside the block; M8 and M9 carry its supply mesh, which leaves no room for chip wires over it
-   * - supply
-     - ``VDD`` and ``VSS`` on the M8 and M9 mesh, 2.0 um straps every 6.0 um, the rails alternating 3.0 um apart
-   * - west pins
-     - ``rx_*`` over the whole edge, instance 0 at the north end, bit 127 first, on M4 and M6
-   * - east pins
-     - ``pcs_*`` over the middle two thirds, slot 0 at the north end, on M4 and M6
-   * - north pins
-     - ring, clocks, resets and test control in the middle, scan pins along the edge, on M5
-
-Every input goes straight to a flip-flop and every output leaves a flip-flop through one buffer, so the budgets below leave the rest of each cycle to the neighbours.
-
-.. list-table:: Port budgets, counted from the mean clock arrival at the block's registers
-   :header-rows: 1
-
-   * - ports
-     - input delay
-     - output delay
-   * - ``rx_*``
-     - 372 ps (40% of the line period)
-     - 
-   * - ``pcs_*``
-     - 
-     - 419 ps (45%)
-   * - ``ring_*``
-     - 2.5 ns
-     - 2.5 ns
-   * - ``scan_*`` while functional
-     - 30%
-     - 30%
-   * - every port in scan shift
-     - 30% of 10 ns
-     - 30% of 10 ns
-
-The outside driver is taken as ``BUFx4_ASAP7_75t_L`` and the outside load as 5 fF.
-
-Clocks, resets and test
------------------------
-
-``line_clk`` (931 ps) and ``ring_clk`` (5 ns) are asynchronous and enter at the north edge. Each reset is active low and may be asserted at any time. It is synchronized inside, so it needs no timing relation to its clock beyond the bound in the constraints. ``test_mode`` makes both reset synchronizers transparent and must be low in functional operation, and so must ``scan_en``. The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``line_clk`` and chain 7 on ``ring_clk``, with both clocks at 10 ns in shift. Chains are stitched by placement, so their order is given by the netlist of each release, and the scan flip-flops have an inverting output, so a chain may invert.
-
-ECO for a client encoder to the south
--------------------------------------
-
-The customer's revised top floorplan moves the client encoder to the south of the block. Both revisions ship. The base keeps the pins and budgets given above, and the ECO differs from it in the following only.
-
-.. list-table:: Changes of the ECO
-   :header-rows: 1
-
-   * - item
      - base
      - ECO
-   * - ``pcs_*`` pins
-     - east edge, middle two thirds, slot 0 at the north end, on M4 and M6
-     - east half of the south edge, slot 0 at the west end, on M5 and M7
-   * - ``rx_*`` input delay
-     - 372 ps (40%)
-     - 466 ps (50%)
-   * - ``pcs_*`` output delay
-     - 419 ps (45%)
-     - 512 ps (55%)
-   * - ``test_mode`` input delay
-     - 40%
-     - 466 ps (50%)
+   * - outline
+     - 183.978 by 132.3 um
+     - same
+   * - ``rx_*``
+     - west edge, whole length, instance 0 at the north end, ``rx_valid`` then bit 127 first in each instance, on M4 and M6
+     - same
+   * - ``pcs_*``
+     - east edge, middle two thirds (y = 109.7 down to 22.6 um), slot 0 at the north end, on M4 and M6
+     - south edge, east half (x = 92.5 to 183.5 um), slot 0 at the west end, on M5 and M7
+   * - ring, clocks, resets, test control
+     - north edge, middle, on M5
+     - same
+   * - ``scan_in``, ``scan_out``
+     - north edge, spread along it, on M5
+     - same
+   * - signal layers
+     - M1 to M7
+     - same
+   * - supply
+     - ``VDD`` and ``VSS`` on the M8 and M9 mesh
+     - same
 
-Each slot keeps its valid bit, marker flag, lane number and block bits together, in the order of the east edge. The pins are spread evenly, except that a pin that would stand on a supply strap or riser of its own layer is placed on the next free track to the east.
+Each slot keeps its valid bit, marker flag, lane number and block bits together, in the same order on both revisions. On the south edge a pin that would stand on a supply strap of its own layer is placed on the next free track to the east.
 
-The function, the macro placement, the scan chains and the whole clock tree are frozen. No clock cell is added, removed, resized or moved, every flip-flop stays on its leaf net, and the clock wires are those of the base. Every pin other than ``pcs_*`` keeps its place. The ECO may add, resize or move at most 3% of the standard cells of the base.
+Every input goes straight to a flip-flop and every output leaves a flip-flop through one buffer. M1 to M7 are obstructed over the whole outline. M8 and M9 carry the block's straps, 2.0 um wide with 1 um between them, too little for a chip wire, so the chip routes around the block on those layers.
 
-The output flip-flops stay where the base placed them, along the east edge, so the nets from them to the south edge are long. Each output buffer is placed on the rows nearest its pin, which for the pins below the south macro row are those beside it, and the inverter ahead of the buffer is sized. The longest of these nets also carry a repeater. New wires keep twice the least spacing from the clock wires on M4 and above, which keeps the clock arrivals within a few picoseconds of those of the base.
+Views
+-----
 
-The ECO is a scripted stage on the routed database of the base, so it is rebuilt from whatever the layout flow last built. ``make eco`` reads the base's final database (``ECO_BASE`` names another one) and writes ``build/eco/final/demapper.def``, ``demapper.gds`` and ``demapper.v``. It moves the pins, places the output buffers, repairs slew and load, and then setup and hold where they fail, in ``func_eco`` and ``shift`` at both corners, by sizing and buffering alone. It routes again only the nets of the cells that it changed and of the moved pins, and holds every other wire where it was. ``make eco-check`` compares the result with its base where the sign-off's frozen checks do not reach (the side and order of the ``pcs_*`` pins, the other pins, and the macros), and ``make eco-check-cases`` shows the check refusing the base itself. The ECO has a sign-off configuration of its own, ``signoff/demapper_eco.toml``, with the same limits, the modes ``func_eco`` and ``shift``, and the base's final DEF as the start of its frozen checks, which hold the clock network and count the added, resized and moved cells against the 3% goal.
+Every view is rebuilt by make from the checkout, and none is committed.
 
-Hand-off views
---------------
+.. list-table::
+   :header-rows: 1
 
-The views that the chip needs are written from a routed database by ``make views``. It reads the database named by ``VIEWS_DB``, the base's routed result unless told otherwise, and writes to ``VIEWS_OUT`` (``build/views/base``). The ECO's views are made by the same target with the ECO's database, the constraints that its stage wrote (``VIEWS_SDC``, its ``6_1_fill.sdc``), its functional mode (``VIEWS_MODE=func_eco``) and a folder of their own (``VIEWS_OUT=build/views/eco``).
+   * - view
+     - base
+     - ECO
+   * - routed DEF, GDS and netlist
+     - ``make layout``, in ``build/pnr/final``
+     - ``make eco``, in ``build/eco/final``
+   * - hand-off views
+     - ``make views``, in ``build/views/base``
+     - ``make views``, in ``build/views/eco``
 
-.. list-table:: Views of one database
+``make views`` writes both revisions' views, each from its own routed database, and checks them.
+
+.. list-table:: Views of one revision
    :header-rows: 1
 
    * - file
@@ -100,7 +70,7 @@ The views that the chip needs are written from a routed database by ``make views
      - the layout with the cells merged in
      - a copy of the stream of the routed result
    * - ``demapper.lef``
-     - outline, signal pins, ``VDD`` and ``VSS`` as pins on the M9 straps, obstructions
+     - outline, signal pins of the revision, ``VDD`` and ``VSS`` as pins on the M9 straps, obstructions
      - the router's abstract of the routed database
    * - ``demapper.v``
      - netlist without supply pins, taps, fillers and decaps
@@ -111,7 +81,7 @@ The views that the chip needs are written from a routed database by ``make views
    * - ``demapper.spef``
      - parasitics of every signal net
      - extracted with the kit's rules, which hold one model, so there is one RC corner
-   * - ``demapper.func.sdc``
+   * - ``demapper.func.sdc`` (base), ``demapper.func_eco.sdc`` (ECO)
      - constraints of the functional mode, port budgets referred to a register at the mean clock arrival
      - the constraints that the routed database was closed with
    * - ``demapper.shift.sdc``
@@ -127,10 +97,185 @@ The views that the chip needs are written from a routed database by ``make views
      - timing model at FF, 0.77 V, 0 °C
      - as above, with the fast libraries
 
-M1 to M7 are obstructed over the whole outline, and M8 and M9 carry the block's own straps as drawn. The straps leave 1 um between them, too little for a chip wire beside a 2 um strap, so the chip routes around the block on those layers and joins its bumps to the straps.
-
 The timing models are written from the functional constraints with the ``set_driving_cell`` lines removed. Those lines name the slow library, which the sessions of the other corners do not load, and a driver on the clock port would be counted into every arc of the model. The chip gives the ports its own drivers. Each model is written in a session that loads its own corner alone. With the slow and fast corners loaded together, the fast model took the slow corner's minimum period of ``line_clk`` (800 ps in place of 459 ps). A fast model that carries slow figures hides hold misses at the top.
 
-The models include the block's derates (5% on cells and nets, 10% on the register file), so the chip must not derate the demapper's cell again. The register file has a typical view only, which all three models use. The reset pins are modelled with a setup check to their own clock, where the block bounds them to one line period instead, so the chip needs an exception of its own for them. ``scan_en`` and ``test_mode`` are held low by case analysis and have no arcs.
+The models include the block's derates (5% on cells and nets, 10% on the register file), so the chip must not derate the demapper's cells again. The register file has a typical view only, which all three models use. The reset pins are modelled with a setup check to their own clock, where the block bounds them to one line period instead, so the chip needs an exception of its own for them. ``scan_en`` and ``test_mode`` are held low by case analysis and have no arcs.
 
-``make views`` ends with a check that every view exists and is not empty, that the LEF and every model name each port of the netlist, and that every model has the setup and hold arcs of ``rx_data0[0]`` and the clock-to-output arc of ``pcs_valid[0]`` on ``line_clk``. ``make check-views-cases`` shows the check refusing a LEF that lacks one port.
+The views check that ends ``make views`` requires every view to exist and not be empty, the LEF and every model to name each port of the netlist, and every model to have the setup and hold arcs of ``rx_data0[0]`` and the clock-to-output arc of ``pcs_valid[0]`` on ``line_clk``. It also reads the ``pcs_*`` pins from the LEF and requires them on the revision's edge, inside its span and in slot order. ``make check-views-cases`` shows the check refusing a LEF that lacks one port, and ``make check-views-edge-cases`` shows it refusing each revision's LEF against the other revision's edge.
+
+Port budgets and output arrival
+-------------------------------
+
+Port delays are counted from the mean clock arrival at the block's registers, with 28 ps of setup uncertainty on ``line_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - base
+     - ECO
+   * - ``rx_*`` input delay
+     - 372 ps (40% of the line period)
+     - 466 ps (50%)
+   * - ``pcs_*`` output delay
+     - 419 ps (45%)
+     - 512 ps (55%)
+   * - ``ring_*`` input and output delay
+     - 2.5 ns
+     - 2.5 ns
+   * - other functional ports
+     - 40% in, 45% out
+     - 50% in, 55% out
+   * - every port in scan shift
+     - 30% of 10 ns
+     - same
+
+The outside driver is taken as ``BUFx4_ASAP7_75t_L`` and the outside load as 5 fF.
+
+The latest ``pcs_*`` output arrives at its pin, at SS with derates, at the time below after the mean clock arrival. The encoder has the rest of the cycle, less the uncertainty, for its input path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - latest arrival at a ``pcs_*`` pin
+     - slack against the budget
+     - left to the encoder
+   * - base
+     - 191.7 ps (``pcs_block[491]``)
+     - +292.3 ps at 419 ps
+     - 711 ps
+   * - ECO
+     - 310.7 ps (``pcs_block[55]``)
+     - +80.3 ps at 512 ps
+     - 592 ps
+
+The base's output flip-flops stand by the east pins. The ECO keeps them there, since the clock tree is frozen, so its output nets run to the south edge and use most of the wider budget.
+
+Clocks and port registers
+-------------------------
+
+``line_clk`` (931 ps) and ``ring_clk`` (5 ns) are asynchronous and enter at the north edge. The tree is the same in both revisions. The figures below are from the project's port register script (``make port-registers`` and ``make eco-port-registers``) on each routed database with its own extraction. The insertion delay is the mean clock arrival at the registers that the ports feed or are fed by, and the skew is the largest offset of one of them from that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - port registers
+     - insertion delay, base / ECO
+     - largest offset, base / ECO
+   * - ``line_clk``
+     - slow
+     - 1,099
+     - 270.7 / 271.4 ps
+     - -4.8 / -5.4 ps
+   * - ``line_clk``
+     - fast
+     - 1,099
+     - 161.5 / 162.0 ps
+     - -5.6 / -6.0 ps
+   * - ``ring_clk``
+     - slow
+     - 37
+     - 166.8 / 166.8 ps
+     - +3.2 / +3.2 ps
+   * - ``ring_clk``
+     - fast
+     - 37
+     - 97.5 / 97.5 ps
+     - +1.5 / +1.5 ps
+
+The port budgets allow 30 ps of offset. The ECO's arrivals differ from the base's by under 1 ps, because nets beside the clock wires were routed again. Hold at the port registers is taken with a minimum input and output delay of zero from the mean clock arrival, so the margin below is what the chip may lose in its own clock skew and wire delay on the hold side.
+
+.. list-table:: Hold margin at the port registers, worst slack
+   :header-rows: 1
+
+   * - paths
+     - corner
+     - base
+     - ECO
+   * - inputs to their first flip-flops
+     - slow
+     - +48.3 ps
+     - +51.8 ps
+   * - inputs to their first flip-flops
+     - fast
+     - +18.2 ps
+     - +20.3 ps
+   * - last flip-flops to outputs
+     - slow
+     - +60.9 ps
+     - +80.9 ps
+   * - last flip-flops to outputs
+     - fast
+     - +27.0 ps
+     - +39.1 ps
+
+Sign-off's own timing, with its extraction, reads the output hold of the base at +43.0 ps (FF, ``pcs_block[26]``). Hold inside the block closes at +5.0 ps in ``func`` and +4.3 ps of removal in ``shift`` (FF), so flat timing of the chip, whose clock reaches the block through its own tree, should be checked with that margin in mind.
+
+Resets and test
+---------------
+
+Each reset is active low and may be asserted at any time. It is synchronized inside, so it needs no timing relation to its clock beyond the bound in the constraints. A domain enters reset at the second rising edge of its own clock after the pin falls and leaves it at the fourth after the pin rises (:doc:`interface`, reset timing). ``test_mode`` makes both reset synchronizers transparent and must be low in functional operation, and so must ``scan_en``. The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``line_clk`` and chain 7 on ``ring_clk``, with both clocks at 10 ns in shift. Chains are stitched by placement, so their order is given by the netlist of each revision, and the scan flip-flops have an inverting output, so a chain may invert.
+
+Ring node
+---------
+
+The block is one node of the chip's register ring. Its ``ring_in_*`` port takes the words of the previous node and its ``ring_out_*`` port drives the next, and every word that passes leaves two ``ring_clk`` cycles after it arrived. A transaction is sent with a hop count equal to the number of nodes between the ring's master and the addressed node. Each node that forwards a header with done clear decrements the count, and the node that sees zero executes the transaction and sets done, so the chip's wiring order of the nodes fixes the hop count of each demapper. With two demappers on the chip, the one nearer the master answers at the lower count.
+
+While the ring domain is in reset, the node drives no valid word and drops the words that arrive, so a transaction that passes through a node in reset is lost and the master must time it out. After release the node drops every word until the first header. A line reset alone leaves the node running, and reads then return the values held before the reset with the stale bit of ``STATUS`` set. A line reset shorter than about two ``ring_clk`` periods can pass between the ring-side synchronizer's samples and set no ``STATUS`` bit.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V. Its grid is a mesh on M8 and M9 of 2.0 um straps, a strap of each rail every 6.0 um and the rails alternating 3.0 um apart, over M5 straps across the macro rows and M7 risers elsewhere. The chip joins its bumps to the M9 straps.
+
+The static drop analysis rests on the chip's bumps as below, and the chip must provide them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - requirement
+   * - bump pitch
+     - 50 um on each rail, VDD and VSS alternating 25 um apart along each row
+   * - ``VDD`` bumps
+     - x = 25, 75, 125 and 175 um
+   * - ``VSS`` bumps
+     - x = 0, 50, 100 and 150 um
+   * - rows
+     - y = 14.4, 64.4 and 114.4 um
+   * - contact
+     - each bump joined to every M9 strap of its rail that lies wholly under a 12 um square pad centred on it, or more
+   * - shared bumps
+     - the ``VSS`` bumps at x = 0 stand on the west edge and are shared with the FEC decoder
+
+.. list-table:: Static drop of the base, workload at TT, SRAMs at their Liberty power
+   :header-rows: 1
+
+   * - feed
+     - ``VDD``
+     - ``VSS``
+   * - bumps as 12 um pads (sign-off)
+     - 1.97% (13.8 mV)
+     - 1.82% (12.8 mV)
+   * - one point per bump, on the strap nearest its centre
+     - 2.84% (19.9 mV)
+     - 3.19% (22.3 mV)
+
+The limit is 3% per rail, the block's own share. The block leaves about one point of it unused with the pad contact above. Drop in the bumps, the package and the chip's own grid comes on top and is the chip's share. The drop is largest at the north ends of the pin channels in the north macro row, 15 um beyond the last bump row. It rises by about 9 mV there when each bump is joined at one point only, because a bump's whole current then enters a single strap.
+
+SRAM figures
+------------
+
+The 16 register files have a typical-only timing view and their own Liberty power. Every timing figure on a path through them carries a 10% derate on that view, and the power and drop figures take their Liberty power of about 5.9 mW each, more than the 3 mW assumed in the drop limit. All of these are estimates.
+
+The ECO
+-------
+
+The customer's revised top floorplan moves the client encoder to the south of the block, and both revisions ship. The ECO differs from the base in the ``pcs_*`` pins and the port budgets above, and in the following only.
+
+The function, the macro placement, the scan chains and the whole clock tree are frozen. No clock cell is added, removed, resized or moved, every flip-flop stays on its leaf net, and the clock wires are those of the base. Every pin other than ``pcs_*`` keeps its place. The ECO may add, resize or move at most 3% of the standard cells of the base.
+
+The ECO is a scripted stage on the routed database of the base, so it is rebuilt from whatever the layout flow last built. ``make eco`` reads the base's final database (``ECO_BASE`` names another one) and writes ``build/eco/final/demapper.def``, ``demapper.gds`` and ``demapper.v``. It moves the pins, places each output buffer on the rows nearest its pin, repairs slew and load, and then setup and hold where they fail, in ``func_eco`` and ``shift`` at both corners, by sizing and buffering alone. It routes again only the nets of the cells that it changed and of the moved pins, holds every other wire where it was, and keeps new wires at twice the least spacing from the clock wires on M4 and above. ``make eco-check`` compares the result with its base where the sign-off's frozen checks do not reach (the side and order of the ``pcs_*`` pins, the other pins, and the macros), and ``make eco-check-cases`` shows the check refusing the base itself. The ECO has a sign-off configuration of its own, ``signoff/demapper_eco.toml``, with the same limits, the modes ``func_eco`` and ``shift``, and the base's final DEF as the start of its frozen checks, which hold the clock network and count the added, resized and moved cells against the 3% goal.

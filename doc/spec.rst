@@ -302,7 +302,7 @@ The SRAM inputs need 50 ps of hold at every corner, and their timing view is typ
 Power
 -----
 
-The block draws about 80 mW (48 mW in the 16 SRAMs at 3 mW each and about 30 mW of logic), about 3.5 W/mm2 over the die. Sign-off counts more for each SRAM, the internal power of its Liberty (about 5.9 mW) plus the 3 mW of the limits, so the grid is sized for the 181 mW of that analysis, 143 mW of it in the macro rows. That is 258 mA on each rail, of which the eight SRAMs of a row take 102 mA, 12.7 mA each. The static drop limit is 3% per rail (21 mV), the block's own share of the chip's drop.
+The block was planned at about 80 mW (48 mW in the 16 SRAMs at the specified 3 mW each and about 30 mW of logic). The workload run of the routed base draws 133.6 mW at TT, 94.7 mW of it in the SRAMs and 38.9 mW in the logic (6.5 mW of it in the clock network). Each SRAM draws 5.9 mW by its own Liberty, more than the 3 mW that the specification assumes. The drop analysis takes the Liberty figure. Static drop in a resistive grid rises with every sink current, so a drop within the limit at 5.9 mW per SRAM also holds at 3 mW (86.9 mW in all). At 0.7 V the block takes 191 mA on each rail, of which the eight SRAMs of a row take 68 mA, 8.5 mA each. The static drop limit is 3% per rail (21 mV), the block's own share of the chip's drop.
 
 .. list-table:: Supply grid
    :header-rows: 1
@@ -325,8 +325,10 @@ The block draws about 80 mW (48 mW in the 16 SRAMs at 3 mW each and about 30 mW 
 
 The M8 and M9 mesh carries the current of the macro rows from the bumps, and near a bump all of it runs in a few straps. Its straps are the widest that the rules allow (2 um), at the 1 um of space that long wide straps need, so each rail holds a third of each layer, 1.2 ohm per square against 2.7 for 1.6 um straps every 10.8 um. M8 and M9 carry no signals.
 
-The M5 straps cross every M4 supply pin of the macros and rise to each M8 strap of their rail through stacks of two cut rows. At 2.16 um between straps of a rail, every macro (8.36 um wide) gets three or four straps of each rail and 15 to 24 stacks, so its 12.7 mA leaves under 1 mA in each stack. The stacks keep two cut rows so that their M6 and M7 pads stay small where the wires out of the pin channels cross the macros. No M5 strap crosses the east region, which keeps its vertical tracks for the gearbox.
+The M5 straps cross every M4 supply pin of the macros and rise to each M8 strap of their rail through stacks of two cut rows. At 2.16 um between straps of a rail, every macro (8.36 um wide) gets three or four straps of each rail and 15 to 24 stacks, so its 8.5 mA leaves under 1 mA in each stack. The stacks keep two cut rows so that their M6 and M7 pads stay small where the wires out of the pin channels cross the macros. No M5 strap crosses the east region, which keeps its vertical tracks for the gearbox.
 
-The M7 risers join the rails to M8 through stacks on the signal tracks. With an M8 strap of each rail every 6 um, the busiest riser carries 0.35 mA with the bumps fed as pads (0.55 mA fed at one point per bump), which drops at most about 2 mV on the 3 um to the strap, so the risers keep their 0.16 um and the east region its M7 tracks. The rails in a pin channel are cut off by the macros on both sides, so the grid generator adds a riser of each rail there.
+The M7 risers join the rails to M8 through stacks on the signal tracks. With an M8 strap of each rail every 6 um, the busiest riser carries 0.29 mA with the bumps fed as pads (0.53 mA fed at one point per bump), which drops at most about 2 mV on the 3 um to the strap, so the risers keep their 0.16 um and the east region its M7 tracks. The rails in a pin channel are cut off by the macros on both sides, so the grid generator adds a riser of each rail there.
 
-The analysis feeds each rail at the chip's supply bumps, 50 um apart on each rail. VDD bumps stand at x = 25, 75, 125 and 175 um and VSS bumps at x = 0, 50, 100 and 150 um, alternating 25 um apart along rows at y = 14.4, 64.4 and 114.4 um. Each bump is a 12 um square pad, under half the bump pitch, and feeds every M9 strap of its rail that lies wholly under it (one or two), in squares of the strap width. The VSS bumps on the west edge are shared with the neighbouring block.
+The analysis feeds each rail at the chip's supply bumps, 50 um apart on each rail. VDD bumps stand at x = 25, 75, 125 and 175 um and VSS bumps at x = 0, 50, 100 and 150 um, alternating 25 um apart along rows at y = 14.4, 64.4 and 114.4 um. Each bump is a 12 um square pad, under half the bump pitch, and feeds every M9 strap of its rail that lies wholly under it (one or two), in squares of the strap width. The VSS bumps on the west edge are shared with the neighbouring block. These positions and the least pad size are a requirement on the chip. Fed so, the routed base drops 1.97% (VDD) and 1.82% (VSS). Fed at one point per bump, on the strap nearest the bump's centre, it drops 2.84% and 3.19%, which misses the limit on VSS.
+
+The drop is largest at the north ends of the pin channels in the north macro row, 15 um beyond the last bump row, where the clock buffers of the macros draw through the channel's risers and the M5 straps that also carry the SRAM current. A single feed point adds about 9 mV there, because a bump's whole current then enters one strap. The M8 and M9 straps are already the widest and closest that the rules allow, so a change of the mesh cannot spread that current further, and the contact between bump and straps decides the figure.
