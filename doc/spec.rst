@@ -302,7 +302,7 @@ The SRAM inputs need 50 ps of hold at every corner, and their timing view is typ
 Power
 -----
 
-The block was planned at about 80 mW (48 mW in the 16 SRAMs at the specified 3 mW each and about 30 mW of logic). The workload run of the routed base draws 133.6 mW at TT, 94.7 mW of it in the SRAMs and 38.9 mW in the logic (6.5 mW of it in the clock network). Each SRAM draws 5.9 mW by its own Liberty, more than the 3 mW that the specification assumes. The drop analysis takes the Liberty figure. Static drop in a resistive grid rises with every sink current, so a drop within the limit at 5.9 mW per SRAM also holds at 3 mW (86.9 mW in all). At 0.7 V the block takes 191 mA on each rail, of which the eight SRAMs of a row take 68 mA, 8.5 mA each. The static drop limit is 3% per rail (21 mV), the block's own share of the chip's drop.
+The block was planned at about 80 mW (48 mW in the 16 SRAMs at the specified 3 mW each and about 30 mW of logic). The workload run of the routed base draws 133.6 mW at TT, 94.7 mW of it in the SRAMs and 38.9 mW in the logic (6.5 mW of it in the clock network). Each SRAM draws 5.9 mW by its own Liberty, more than the 3 mW per SRAM that the drop limit assumes. The drop analysis takes the Liberty figure. Static drop in a resistive grid rises with every sink current, so a drop within the limit at 5.9 mW per SRAM also holds at 3 mW (86.9 mW in all). At 0.7 V the block takes 191 mA on each rail, of which the eight SRAMs of a row take 68 mA, 8.5 mA each. The static drop limit is 3% per rail (21 mV), the block's own share of the chip's drop.
 
 .. list-table:: Supply grid
    :header-rows: 1
