@@ -1,7 +1,9 @@
 Integration notes
 =================
 
-The demapper is a hard block of 183.978 by 132.3 um, placed with its west edge against the FEC decoder. There is one per line port, so the chip carries two. It ships in two revisions from the same RTL, the same macro placement and the same clock tree. The base has its output bus on the east edge, for a client FEC encoder to the east. The ECO moves the output bus to the south edge and takes wider port budgets, for an encoder to the south. Ports, the ring protocol and the registers are described in :doc:`interface`, and the figures below come from the runs listed in the README, which names their commit.
+The demapper is a hard block of 183.978 by 132.3 um, placed with its west edge against the FEC decoder. There is one per line port, so the chip carries two. It ships in two revisions from the same RTL, the same macro placement and the same clock tree. The base has its output bus on the east edge, for a client FEC encoder to the east. The ECO moves the output bus to the south edge and takes wider port budgets, for an encoder to the south. Ports, the ring protocol and the registers are described in :doc:`interface`.
+
+These notes describe release 1.0, whose databases are built from commit ea21a85. Timing, power and drop figures come from the whole sign-off runs of that commit's clean-checkout build and the release runs on its databases, which gave the same figures. The clock and port register figures come from the project's port register script on the same databases.
 
 Outline and pins
 ----------------

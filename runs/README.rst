@@ -97,5 +97,23 @@ Each row is one run of the flow that decided something. Placement runs use ideal
      - n/a
      - 0 router, 0 DRC
      - 9,458
+   * - :doc:`release`, base, ``--release`` on the clean-checkout database
+     - 4bdb360 (database of ea21a85)
+     - release run, SIGNOFF PASS
+     - +123.2 (SS, routed)
+     - 0
+     - +5.0 func, +4.3 shift (FF)
+     - 2
+     - 0 router, 0 DRC
+     - 9,451
+   * - :doc:`release`, ECO, ``--release`` on the clean-checkout database
+     - 4bdb360 (database of ea21a85)
+     - release run, SIGNOFF PASS
+     - +80.3 (SS, routed)
+     - 0
+     - +5.4 func_eco, +4.3 shift (FF)
+     - n/a
+     - 0 router, 0 DRC
+     - 9,458
 
 ``signoff.csv`` beside this table holds the figures of the clean-checkout run's two sign-off runs, written by ``signoff run --record``. Later runs are compared with it.

@@ -2,41 +2,51 @@
 
 The demapper takes four FlexO instances from the FEC decoder, locks to each frame and multiframe, removes up to 200 ns of skew between them in 16 SRAM macros, demaps the 400GbE client from the GMP payload, reverses the 256b/257b transcoding and deals the 66b blocks into the 16 PCS lanes of 400GBASE-R, eight blocks a cycle at most. A 16-bit register ring reads its status and counters. It is one flat block in ASAP7, clocked at 1.074 GHz.
 
-<img src="runs/img/routed_second_pass.png" width="400" alt="routed layout of the second pass">
+<img src="runs/img/routed_release_base.png" width="400" alt="routed layout of the base">
 
-The base layout passes the whole sign-off run (**SIGNOFF PASS**, second pass, layout of commit a7948d4), and so does the timing ECO that moves the output bus to the south edge, built on that base by script and signed off by its own configuration (**SIGNOFF PASS**). The RTL was reopened for the second design review and is frozen again at commit cc90920, with an outline of 183.978 by 132.3 um derived from that netlist.
+Release 1.0 of the block: its databases and views are built from commit ea21a85, with the RTL of commit cc90920. Both revisions are signed off: the base, with the output bus on the east edge, and the timing ECO that moves the output bus to the south edge, built on the base by script. `make -k signoff` from a clean checkout of commit ea21a85, with the lock folder beside it, gave **SIGNOFF PASS** for both sign-off configurations and passed every one of the project's own scripts ([record](runs/clean_checkout.rst)). The release runs (`signoff run --release`) on those databases, from a checkout of commit 4bdb360 with the same RTL, constraints, flow and configurations, gave **SIGNOFF PASS** for both ([record](runs/release.rst)).
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of the [second pass](runs/second_pass.rst) (layout of commit a7948d4, RTL of commit cc90920) and of the [ECO](runs/eco.rst) on that base, both recorded in `runs/signoff.csv`. The SRAMs have a typical-only timing view and a Liberty power that the limits add to, so every figure near them is an estimate.
+Figures come from the clean-checkout run of commit ea21a85 (RTL of commit cc90920), recorded in `runs/signoff.csv`, and the release runs found every one of them unchanged. The SRAMs have a typical-only timing view and their Liberty power, so every figure near them is an estimate.
 
 | target | specification | base | ECO |
 |---|---|---|---|
 | line clock | 931 ps, 28 ps setup uncertainty, 5% derate | setup slack +123.2 ps (SS) | +80.3 ps (SS), at a `pcs_*` output |
-| hold, every mode, SS and FF | no negative slack, 8 ps uncertainty | +5.0 ps func, +4.3 ps shift (FF) | +5.4 ps func_eco, +4.3 ps shift (FF) |
-| west input, east output budgets | base 372 / 419 ps, ECO 466 / 512 ps | met (sign-off `sdc`, `slack`) | met (sign-off `sdc`, `slack`) |
-| output pins | base east, middle two thirds; ECO east half of the south edge, same order | east, checked by the floorplan check | south, checked by the ECO pin check |
+| hold, every mode, SS and FF | no negative slack, 8 ps uncertainty | +5.0 ps func, +4.3 ps shift removal (FF) | +5.4 ps func_eco, +4.3 ps shift removal (FF) |
+| west input, east output budgets | base 372 / 419 ps, ECO 466 / 512 ps | met; latest `pcs_*` arrival 191.7 ps | met; latest `pcs_*` arrival 310.7 ps |
+| output pins | base east, middle two thirds; ECO east half of the south edge, same order | east, y = 22.6 to 109.8 um (views check) | south, x = 92.8 to 183.5 um (ECO pin check, views check) |
 | ECO disturbance | at most 3% of standard cells added, resized or moved, clock tree unchanged | | 43 added, 268 resized, 615 moved of 59,859 (1.55%); clock tree, logic, ports and outline unchanged (sign-off `frozen`) |
-| cells | about 50,000, at most 100,000 | 50,543 synthesized, 58,814 placed with scan and repair | |
+| cells | about 50,000 | 50,543 synthesized, 58,814 placed with scan and repair | 58,857 |
 | `CANDIDATES` | 8 to 32, nearest 50,000 cells | 32 ([trial synthesis](runs/trial_synthesis.rst)) | |
 | utilization | 48% of the area free of macros and halos | 47.9% netlist, 49.9% placed | |
-| outline | rectangle about 1.4:1, long east-west | 183.978 x 132.3 um, 1.39:1 | same |
+| outline | rectangle about 1.4:1, long east-west, fixed at RTL freeze | 183.978 x 132.3 um (24,340 um2), 1.39:1 | same |
 | routing and DRC | clean | 0 violations, 0 DRC markers; global route 2 tracks over | 0 violations, 0 DRC markers |
 | scan chains | eight, every chain shifts | 8 of 8 flushed in the final netlist | frozen |
-| port registers | within 30 ps of the mean arrival | 5.2 ps (SS), clock skew within `clocks` | 4.8 ps (SS) |
-| SLVT share | at most 35% of cells | 0.1% | |
+| port registers | within 30 ps of the mean arrival | 5.2 ps (SS, sign-off) | 4.8 ps (SS, sign-off) |
+| SLVT share | at most 35% of cells | 0.1% | 0.5% |
 | throughput | 5.8 66b blocks a cycle or more | 5.83 | same RTL |
 | latency | at most 24 line cycles | 19 (planned 22) | same RTL |
 | layers | signals M1 to M7, power M8 and M9 | as set, sign-off `routing` | same |
-| static IR drop | 3% per rail, 3 mW per SRAM | VDD 2.36%, VSS 2.12% at 8.9 mW per SRAM, bumps as 12 um pads | VDD 2.36%, VSS 2.12% |
-| power | about 80 mW planned | 181.6 mW, about 143 mW of it in the SRAMs | 182.5 mW |
+| static IR drop | 3% per rail, 3 mW per SRAM | VDD 1.97%, VSS 1.82% at 5.9 mW per SRAM, bumps as 12 um pads | VDD 2.24%, VSS 1.82% |
+| power | about 80 mW planned | 133.6 mW, 94.7 mW of it in the SRAMs | 134.5 mW |
 | mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 30 of 30, 20 of 20; 99.5% lines, 98.2% branches | same RTL |
 
 ## Status
 
-Closed: the specification, the reference model and a testbench of eleven runs that checks every output block and catches every drawn mutant; the RTL, with the fixes of both design reviews; constraints for `func`, `shift` and `func_eco`; synthesis, floorplan, pins, macro rows, supply grid, scan, clock trees, routing and GDS; a whole sign-off run of the base that passes, with its figures recorded in `runs/signoff.csv`; the project's own scripts on the final base (scan shift through all eight chains, port registers and SLVT share, reset fan-out, four-state simulation after reset), of which the scan shift, reset fan-out and four-state checks were each seen to fail on a bad input; the ECO as a scripted stage with its own sign-off configuration and a whole sign-off run that passes; the hand-off views (`make views`).
+Signed off: base and ECO, each by a whole sign-off run from a clean checkout with the lock judged and by a release run, and the project's own scripts on those databases (scan shift through all eight chains, port registers and SLVT share, reset fan-out, four-state simulation after reset, the ECO pin check, and the views of both revisions with their check). Each of these was seen to fail on a bad input, except the skew and SLVT lines of the port register script, whose hold lines were seen to fail with a larger hold uncertainty. Also closed: the specification, the reference model and a testbench of eleven runs that checks every output block and catches every drawn mutant; the RTL, with the fixes of both design reviews; constraints for `func`, `shift` and `func_eco`; synthesis, floorplan, pins, macro rows, supply grid, scan, clock trees, routing and GDS; the ECO as a scripted stage with its own sign-off configuration; the hand-off views of both revisions (`make views`) and the [integration notes](doc/integration.rst).
 
-Open, in `signoff/pending` as the project's own rows: the limits add 3 mW to each SRAM on top of its own Liberty power, which states more than the specification's 3 mW per SRAM (drop and power pass at the higher figure); the drop passes with the bumps fed as 12 um pads, and with one point per bump it reads 3.49% and 4.34% on the same layout, so the pad size is for the chip to confirm. Both sign-off runs ran from a checkout without the lock folder beside it, so their `lock` check was not applicable; CI runs it and it passes. The base and the ECO were built and judged step by step from a checkout of the committed flow (`make layout`, `make eco`, the two sign-off runs and the scripts), not by one `make -k signoff` from a clean checkout, and `signoff run --release` has not been run.
+Open and weaknesses:
+
+- `bump_pads` in `signoff/pending`: the drop passes with each bump fed as a 12 um pad. Fed at one point per bump (`make ir-points`), the base reads VDD 2.84% and VSS 3.19%, over the limit on VSS, at the north ends of the north macro row's pin channels, 15 um beyond the last bump row. The straps are already as wide and close as the rules allow, so the pad contact is stated as a requirement on the chip.
+- Each sign-off run's DRC deck covers 54 of the die's 266 windows, drawn by the command. Other draws (`--seed`) were not run. The kit has no antenna rules and no LVS deck, so LVS traces metal to the cells' pins, with the SRAMs as black boxes.
+- `make -k signoff` was run once from a clean checkout, at commit ea21a85. The later commits change make files, the project's own scripts and documents only, and the release runs judged the same databases.
+- The drop and power figures take each SRAM at its Liberty power (5.9 mW), more than the 3 mW per SRAM that the drop limit assumes. Drop rises with every sink current, so this bounds the specified case from above.
+- Hold closes with thin margins inside the block: +5.0 ps (func, FF) and +4.3 ps of removal (shift, FF). At the port registers the margin is at least +18.2 ps.
+- A line reset shorter than about two `ring_clk` periods can pass between the ring-side synchronizer's samples and set no `STATUS` bit (described in the interface).
+- The dense M8 and M9 mesh leaves no room for chip wires over the block.
+- Global route leaves 2 tracks of overflow; detailed routing is clean.
+- The project's equivalence target is run on the placed netlist only; for the final netlists, sign-off's `equiv` and `rtl` checks are the proof.
 
 ## RTL freeze
 
@@ -48,7 +58,9 @@ The test command, which CI runs, is
 
     make check
 
-It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, a four-state simulation after reset with its checker's bad input, the flow through global placement with its own checks, the equivalence of the placed netlist, and `signoff run --early` on the placed DEF. Other targets are `make synth`, `make place`, `make layout` (routed DEF and GDS of the base), `make eco` (the ECO on the routed base), `make views` (LEF, Liberty for each corner, netlists, SPEF, SDC and GDS of a routed database), `make pnr-pictures`, `make bench`, and `make -k signoff`, which builds base and ECO from the checkout, runs the sign-off command on each and then the project's own scripts. Build products go to `build/`.
+It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, a four-state simulation after reset with its checker's bad input, the flow through global placement with its own checks, the equivalence of the placed netlist, and `signoff run --early` on the placed DEF.
+
+`make -k signoff` builds base and ECO from the checkout, runs the sign-off command on each and then the project's own scripts (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_THREADS` sets the command's cores). Other targets are `make synth`, `make place`, `make layout` (routed DEF and GDS of the base), `make eco` (the ECO on the routed base), `make views` (GDS, LEF, Liberty for each corner, netlists, SPEF and SDC of both revisions), `make port-registers` and `make eco-port-registers` (clock arrival, skew and hold at the port registers), `make ir-points` (drop with one feed point per bump), `make pnr-pictures`, and `make bench`. Build products go to `build/`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
