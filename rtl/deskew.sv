@@ -243,13 +243,38 @@ module deskew (
       end
     end
 
+    // Each macro clock pin is clocked only on the cycle that its registered
+    // enable asks for, because the macro draws its clock pin energy on every
+    // edge whatever the enables.
     for (genvar b = 0; b < 2; b++) begin : g_bank
       for (genvar h = 0; h < 2; h++) begin : g_half
+        logic macro_write_clk;
+        logic macro_read_clk;
+
+        clock_gate #(
+          .STRONG(1'b1)
+        ) u_write_clock_gate (
+          .clk        (clk),
+          .enable     (write_enable[b]),
+          .test_enable(scan_en),
+          .gated_clk  (macro_write_clk)
+        );
+
+        clock_gate #(
+          .STRONG(1'b1)
+        ) u_read_clock_gate (
+          .clk        (clk),
+          .enable     (read_enable[i][b]),
+          .test_enable(scan_en),
+          .gated_clk  (macro_read_clk)
+        );
+
         sram_1r1w_128x64 u_sram (
-          .clk          (clk),
+          .write_clk    (macro_write_clk),
           .write_enable (write_enable[b]),
           .write_address(write_address),
           .write_data   (write_word[64*h+:64]),
+          .read_clk     (macro_read_clk),
           .read_enable  (read_enable[i][b]),
           .read_address (read_address[i]),
           .read_data    (read_data[i][b][64*h+:64])

@@ -1,16 +1,17 @@
 module sram_1r1w_128x64 (
-  input  logic        clk,
+  input  logic        write_clk,
   input  logic        write_enable,
   input  logic [6:0]  write_address,
   input  logic [63:0] write_data,
+  input  logic        read_clk,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data
 );
 
   fakeregfile_128x64 u_macro (
-    .wclk     (clk),
-    .rclk     (clk),
+    .wclk     (write_clk),
+    .rclk     (read_clk),
     .wen_in   (write_enable),
     .waddr_in (write_address),
     .wdata_in (write_data),
