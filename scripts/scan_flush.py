@@ -155,7 +155,8 @@ def write_models(folder):
                 out.write(SEQUENTIAL.format(n=size, vt=vt))
                 out.write(OTHER_SEQUENTIAL.format(n=size, vt=vt))
             out.write(RESET_FLOP.format(vt=vt))
-            out.write(CLOCK_GATE.format(n=1, vt=vt))
+            for size in ("1", "5p33DC"):
+                out.write(CLOCK_GATE.format(n=size, vt=vt))
 
 
 def write_bench(folder, chains):
