@@ -98,6 +98,16 @@ namespace eval macro_clock {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
 
+  # mean arrival of a macro's clock pins, through their gates
+  proc macro_arrival {inst_name pins_of corner} {
+    set block [ord::get_db_block]
+    set times {}
+    foreach pin [dict get $pins_of $inst_name] {
+      lappend times [iterm_arrival [[$block findInst $inst_name] findITerm $pin] $corner]
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+
   # the input pin of a net nearest to a point: its place and distance in microns
   proc nearest {net point} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -132,25 +142,42 @@ namespace eval macro_clock {
     return $best
   }
 
-  # The size of a buffer that brings the macros behind it nearest their
-  # target, with clock slews at the slow corner within the typical limit.
+  # larger of the rising and falling slew at a pin, at one corner
+  proc slew {pin corner} {
+    with_output_to_variable text [list report_slews -scene $corner $pin]
+    if {[regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+      return [expr {max($rise, $fall)}]
+    }
+    return ""
+  }
+
+  # The size of a buffer that brings the macro clock pins behind it nearest
+  # their target, with the slews at the pins that it drives within the
+  # typical limit at the slow corner.
   proc fit {buffer macros pins_of target corner} {
     variable sizes
     variable slew_limit
     set block [ord::get_db_block]
+    set loads {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [iterm_pin $iterm]
+      }
+    }
     set best [lindex $sizes end]
     set best_error 1e9
     foreach size $sizes {
       $buffer swapMaster [[ord::get_db] findMaster $size]
       set errors {}
-      set slew 0.0
       foreach inst_name $macros {
-        set pin [iterm_pin [[$block findInst $inst_name] findITerm [lindex [dict get $pins_of $inst_name] 0]]]
-        lappend errors [expr {abs([arrival $pin $corner] - $target)}]
-        set slew [expr {max($slew, [get_property $pin slew_max])}]
+        foreach pin_name [dict get $pins_of $inst_name] {
+          set pin [iterm_pin [[$block findInst $inst_name] findITerm $pin_name]]
+          lappend errors [expr {abs([arrival $pin $corner] - $target)}]
+        }
       }
+      set worst_slew [tcl::mathfunc::max {*}[lmap pin $loads {slew $pin slow}]]
       set error [tcl::mathfunc::max {*}$errors]
-      if {$error < $best_error && $slew <= $slew_limit} {
+      if {$error < $best_error && $worst_slew <= $slew_limit} {
         set best $size
         set best_error $error
       }
@@ -172,10 +199,11 @@ namespace eval macro_clock {
   }
 }
 
-# The macro clock pins, taken off before the tree, hang on a branch of the
+# The macro clock gates, taken off before the tree, hang on a branch of the
 # ungated tree: a buffer for each macro row, fed from the tree net that
-# brings the macro clocks MACRO_CLOCK_LEAD ps ahead of the registers that
-# drive the macros, and a buffer by each macro's clock pins.
+# brings the macro clock pins, through their gates, MACRO_CLOCK_LEAD ps ahead
+# of the registers that drive the macros, and a buffer by each macro for the
+# gates of its two clock pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lead $::env(MACRO_CLOCK_LEAD)
@@ -183,12 +211,14 @@ set corner $::env(MACRO_CLOCK_CORNER)
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 
-# pins by macro, and the clock ports whose nets they were on
+# macro pins by macro, the gate of each pin, and the clock ports whose nets they were on
 set pins_of [dict create]
+set gate_of [dict create]
 set ports [dict create]
 foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name net_name
+  lassign $entry inst_name pin_name gate_name net_name
   dict lappend pins_of $inst_name $pin_name
+  dict set gate_of "$inst_name/$pin_name" $gate_name
   foreach bterm [[$block findNet $net_name] getBTerms] {
     dict set ports [$bterm getName] 1
   }
@@ -228,9 +258,11 @@ dict for {row members} $rows {
   # registers behind the row's macros, and the row's target arrival
   set registers {}
   foreach member $members {
-    set inst [$block findInst [lindex $member 0]]
+    set inst_name [lindex $member 0]
+    set inst [$block findInst $inst_name]
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+          && [[$iterm getMTerm] getName] ni [dict get $pins_of $inst_name]} {
         lappend registers {*}[macro_clock::sources $iterm 0]
       }
     }
@@ -242,7 +274,8 @@ dict for {row members} $rows {
   }
   set target [expr {$mean - $lead}]
 
-  # The row buffer stands by its tap, each macro's buffer by its clock pins.
+  # The row buffer stands by its tap, each macro's buffer and gates by its
+  # clock pins, so that a gated branch is a short stub in the pin channel.
   set row_point [list [expr {int(([lindex $members 0 1] + [lindex $members end 1]) / 2)}] [lindex $members 0 2]]
   set tap [macro_clock::choose $taps $row_point [expr {$target - 50.0}]]
   if {$tap eq ""} {
@@ -253,11 +286,16 @@ dict for {row members} $rows {
   set buffers {}
   foreach member $members {
     lassign $member inst_name x y
+    set point [list [expr {int($x)}] [expr {int($y)}]]
     set buffer [macro_clock::add_buffer $macro_clock::macro_master "macro_clock_${row}_[llength $buffers]" \
-      [list [expr {int($x)}] [expr {int($y)}]] [[$row_buffer findITerm Y] getNet]]
+      $point [[$row_buffer findITerm Y] getNet]]
     set inst [$block findInst $inst_name]
     foreach pin [dict get $pins_of $inst_name] {
-      [$inst findITerm $pin] connect [[$buffer findITerm Y] getNet]
+      set gate [$block findInst [dict get $gate_of "$inst_name/$pin"]]
+      lassign [macro_clock::center [[$inst findITerm $pin] getBBox]] gate_x gate_y
+      $gate setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
+      $gate setPlacementStatus PLACED
+      [$gate findITerm CLK] connect [[$buffer findITerm Y] getNet]
     }
     lappend buffers [list $buffer [list $inst_name]]
     incr buffer_count
@@ -277,8 +315,7 @@ for {set round 0} {$round < 4} {incr round} {
     set start [macro_clock::iterm_arrival $input $corner]
     set times {}
     foreach inst_name $macros {
-      lappend times [macro_clock::iterm_arrival [[$block findInst $inst_name] findITerm \
-        [lindex [dict get $pins_of $inst_name] 0]] $corner]
+      lappend times [macro_clock::macro_arrival $inst_name $pins_of $corner]
     }
     set end [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set aim [expr {$target - ($end - $start) - ($start - [lindex $tapped 1])}]
@@ -307,8 +344,8 @@ global_connect
 estimate_parasitics -placement
 
 set report [open $::env(REPORTS_DIR)/4_macro_clocks.rpt w]
-puts $report "lead of each macro clock over the mean of the registers that drive its row's macros"
-puts $report "macro row tap_net lead_fast_ps lead_slow_ps slew_slow_ps"
+puts $report "lead of each macro clock pin, through its gate, over the mean of the registers that drive its row's macros"
+puts $report "macro pin row gate tap_net lead_fast_ps lead_slow_ps slew_fast_ps slew_slow_ps"
 set leads {}
 dict for {row entry} $plan {
   lassign $entry row_buffer target point registers macros buffers
@@ -317,14 +354,17 @@ dict for {row entry} $plan {
     dict set means $other [macro_clock::mean_arrival $registers $other]
   }
   foreach inst_name $macros {
-    set pin [[$block findInst $inst_name] findITerm [lindex [dict get $pins_of $inst_name] 0]]
-    set row_leads [lmap other {fast slow} {
-      expr {[dict get $means $other] - [macro_clock::iterm_arrival $pin $other]}
-    }]
-    lappend leads [lindex $row_leads [expr {$corner eq "fast" ? 0 : 1}]]
-    puts $report [format "%s %s %s %.1f %.1f %.1f" $inst_name $row [[[$row_buffer findITerm A] getNet] getName] \
-      {*}$row_leads [get_property [macro_clock::iterm_pin $pin] slew_max]]
+    foreach pin_name [dict get $pins_of $inst_name] {
+      set pin [[$block findInst $inst_name] findITerm $pin_name]
+      set row_leads [lmap other {fast slow} {
+        expr {[dict get $means $other] - [macro_clock::iterm_arrival $pin $other]}
+      }]
+      set slews [lmap other {fast slow} {macro_clock::slew [macro_clock::iterm_pin $pin] $other}]
+      lappend leads [lindex $row_leads [expr {$corner eq "fast" ? 0 : 1}]]
+      puts $report [format "%s %s %s %s %s %.1f %.1f %.1f %.1f" $inst_name $pin_name $row \
+        [dict get $gate_of "$inst_name/$pin_name"] [[[$row_buffer findITerm A] getNet] getName] {*}$row_leads {*}$slews]
+    }
   }
 }
 close $report
-utl::info FLW 894 "macro clocks: [dict size $plan] row and $buffer_count macro buffers, leads [format %.1f [tcl::mathfunc::min {*}$leads]] to [format %.1f [tcl::mathfunc::max {*}$leads]] ps at the $corner corner"
+utl::info FLW 894 "macro clocks: [dict size $plan] row and $buffer_count macro buffers, 32 gates, leads [format %.1f [tcl::mathfunc::min {*}$leads]] to [format %.1f [tcl::mathfunc::max {*}$leads]] ps at the $corner corner"
