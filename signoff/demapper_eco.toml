@@ -149,3 +149,11 @@ max = 3
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Power is measured with 0.65 mW added to each of the 16 SRAMs, the drop
+# case of the specification, so the workload's own power by Liberty is the
+# measured figure less 10.4 mW. The plan allows 80 mW.
+[[goal]]
+figure = "workload_power_mw"
+value = "power_mw - 10.4"
+max = 80
