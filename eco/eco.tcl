@@ -148,12 +148,64 @@ foreach name [eco::pcs_order] {
   set net [[$block findBTerm $name] getNet]
   dict set nets [$net getName] $net
 }
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+
+# Wires of other nets on M1 to M3 that cross a changed cell can shut in its
+# pins, as held wires admit no access to them (an output buffer placed under
+# four M2 wires had none). Those nets are routed again too, clock nets aside,
+# which stay as they are. Cells are binned by row and by 5 um along it.
+set bin_width [expr {5 * [$block getDbUnitsPerMicron]}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set bins [dict create]
+foreach name [concat $added $resized $moved] {
+  set box [[$block findInst $name] getBBox]
+  for {set row [expr {[$box yMin] / $row_height}]} {$row <= [$box yMax] / $row_height} {incr row} {
+    for {set column [expr {[$box xMin] / $bin_width}]} {$column <= [$box xMax] / $bin_width} {incr column} {
+      dict lappend bins "$row,$column" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set blocking 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $nets [$net getName]] || [dict exists $base clock_nets [$net getName]]} {
+    continue
+  }
+  $shapes begin $wire
+  set crossing 0
+  while {!$crossing && [$shapes next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 3} {
+      continue
+    }
+    for {set row [expr {[$shape yMin] / $row_height}]} {!$crossing && $row <= [$shape yMax] / $row_height} {incr row} {
+      for {set column [expr {[$shape xMin] / $bin_width}]} {!$crossing && $column <= [$shape xMax] / $bin_width} {incr column} {
+        if {![dict exists $bins "$row,$column"]} {
+          continue
+        }
+        foreach box [dict get $bins "$row,$column"] {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+            set crossing 1
+            break
+          }
+        }
+      }
+    }
+  }
+  if {$crossing} {
+    dict set nets [$net getName] $net
+    incr blocking
+  }
+}
+
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 912 "routing [dict size $nets] nets again"
+utl::info FLW 912 "routing [dict size $nets] nets again, $blocking of them for wires across changed cells"
 
 # Only the nets that lost their wires are routed. Every other net is held
 # as a special net while the router runs, since it moves sound wires, clock
@@ -163,8 +215,6 @@ utl::info FLW 912 "routing [dict size $nets] nets again"
 # at twice the spacing, as the tree builder's rule does for the upper levels.
 # The router counts the held wires inside these obstructions as violations,
 # so the check that counts is the one after the obstructions are gone.
-set shape [odb::dbShape]
-set shapes [odb::dbWireShapeItr]
 dict for {name pins} [dict get $base clock_nets] {
   set wire [[$block findNet $name] getWire]
   if {$wire eq "NULL"} {
