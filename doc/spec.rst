@@ -295,14 +295,37 @@ Clocking
 
 ``line_clk`` enters at the middle of the north edge, and its root sits in the central band below the north row. The tree is to be built with its wires on M5 and a bounded skew, so that the registers at the ports stay within 30 ps of the mean arrival, as the port budgets assume. Wide data registers are clocked through one clock gate per pipeline stage or queue entry (38 gates), whose enable is the stage's valid or the domain's reset and whose test enable is ``scan_en``.
 
-The SRAM inputs need 50 ps of hold at every corner, and their timing view is typical only, with a 10% derate. The macro branch is to be planned so that the SRAM clock pins are reached about 40 ps before the write registers that feed them, which meets most of that hold by skew, with delay buffers for the rest. The read data leaves the macros 218 ps after the clock (240 ps derated), so the earlier macro clock also gives the read registers room.
+Each SRAM clock pin has a gate of its own (32 gates), because the macro's Liberty charges 1.345 pJ on every edge of ``wclk`` and of ``rclk`` whatever its enables. The write gate of a macro is enabled by the registered write enable of its depth bank and the read gate by the registered read enable, the same registers that drive the macro's ``wen_in`` and ``ren_in``, so the macro is clocked exactly on the edges at which it writes or reads, with the same enables, addresses and data as an ungated macro. The test enable is ``scan_en``. A macro clock pin is a 25 fF load, which the gate of the data registers (ICGx1) would drive with about 300 ps of slew at SS, against the macro's 227 ps limit and the 60 ps that sign-off allows at typical, so the macro gates are ICGx5p33DC.
+
+The SRAM inputs need 50 ps of hold at every corner, and their timing view is typical only, with a 10% derate. The macro branch is planned so that the SRAM clock pins, measured through their gates, are reached about 40 ps before the write registers that feed them at FF, which meets most of that hold by skew, with delay buffers for the rest. The clock pins of the 32 macro gates are therefore taken off the balanced tree and hung on a branch of their own: a buffer for each macro row, fed from the tree net that gives the lead, and a buffer by each macro for its two gates, which stand in the pin channel next to the pins that they drive. Balanced as ordinary leaves, the gates would put the macro pins about 108 ps later and fail hold on all 1,280 macro inputs. The read data leaves the macros 218 ps after the clock (240 ps derated), so the earlier macro clock also gives the read registers room.
 
 ``ring_clk`` has a small tree of its own for the 394 flip-flops of the ring node and its reset synchronizer, in the central band near the north pins. The two clocks are asynchronous, and every crossing between them is a listed synchronizer or a qualified transfer with a bounded delay.
 
 Power
 -----
 
-The block was planned at about 80 mW (48 mW in the 16 SRAMs at the specified 3 mW each and about 30 mW of logic). The workload run of the routed base draws 133.6 mW at TT, 94.7 mW of it in the SRAMs and 38.9 mW in the logic (6.5 mW of it in the clock network). Each SRAM draws 5.9 mW by its own Liberty, more than the 3 mW per SRAM that the drop limit assumes. The drop analysis takes the Liberty figure. Static drop in a resistive grid rises with every sink current, so a drop within the limit at 5.9 mW per SRAM also holds at 3 mW (86.9 mW in all). At 0.7 V the block takes 191 mA on each rail, of which the eight SRAMs of a row take 68 mA, 8.5 mA each. The static drop limit is 3% per rail (21 mV), the block's own share of the chip's drop.
+The block is planned at 80 mW in the workload, by the cells' and the macros' own Liberty. Each SRAM clock pin is gated by its own access (see Clocking), and the workload writes and reads each macro in about 38% of cycles, so each SRAM draws about 2.36 mW by its Liberty. The drop limit assumes 3 mW per SRAM, so the limits add 0.65 mW to each of the 16 macros, and the power that sign-off measures is the drop case of this specification. The workload's own power is that figure less 10.4 mW.
+
+.. list-table:: Workload power at TT, routed base
+   :header-rows: 1
+
+   * - part
+     - sign-off (drop case)
+     - workload, by Liberty
+   * - SRAMs
+     - 48.2 mW
+     - 37.8 mW
+   * - clock network
+     - 6.4 mW
+     - 6.4 mW
+   * - other logic
+     - 32.4 mW
+     - 32.4 mW
+   * - total
+     - 87.0 mW
+     - 76.6 mW
+
+The figures are from the sign-off run of the release 1.1 base. Before the gates, with both clock pins of every SRAM on the free-running ``line_clk``, each SRAM drew 5.9 mW and the workload 133.6 mW. At 0.7 V the drop case takes 124 mA on each rail, of which the eight SRAMs of a row take 34 mA, 4.3 mA each. The static drop limit is 3% per rail (21 mV), the block's own share of the chip's drop.
 
 .. list-table:: Supply grid
    :header-rows: 1
@@ -325,10 +348,10 @@ The block was planned at about 80 mW (48 mW in the 16 SRAMs at the specified 3 m
 
 The M8 and M9 mesh carries the current of the macro rows from the bumps, and near a bump all of it runs in a few straps. Its straps are the widest that the rules allow (2 um), at the 1 um of space that long wide straps need, so each rail holds a third of each layer, 1.2 ohm per square against 2.7 for 1.6 um straps every 10.8 um. M8 and M9 carry no signals.
 
-The M5 straps cross every M4 supply pin of the macros and rise to each M8 strap of their rail through stacks of two cut rows. At 2.16 um between straps of a rail, every macro (8.36 um wide) gets three or four straps of each rail and 15 to 24 stacks, so its 8.5 mA leaves under 1 mA in each stack. The stacks keep two cut rows so that their M6 and M7 pads stay small where the wires out of the pin channels cross the macros. No M5 strap crosses the east region, which keeps its vertical tracks for the gearbox.
+The M5 straps cross every M4 supply pin of the macros and rise to each M8 strap of their rail through stacks of two cut rows. At 2.16 um between straps of a rail, every macro (8.36 um wide) gets three or four straps of each rail and 15 to 24 stacks, so its 4.3 mA leaves under 0.3 mA in each stack. The grid was sized when each SRAM drew 8.5 mA, before its clocks were gated, and that current also left under 1 mA in each stack. The stacks keep two cut rows so that their M6 and M7 pads stay small where the wires out of the pin channels cross the macros. No M5 strap crosses the east region, which keeps its vertical tracks for the gearbox.
 
-The M7 risers join the rails to M8 through stacks on the signal tracks. With an M8 strap of each rail every 6 um, the busiest riser carries 0.29 mA with the bumps fed as pads (0.53 mA fed at one point per bump), which drops at most about 2 mV on the 3 um to the strap, so the risers keep their 0.16 um and the east region its M7 tracks. The rails in a pin channel are cut off by the macros on both sides, so the grid generator adds a riser of each rail there.
+The M7 risers join the rails to M8 through stacks on the signal tracks. With an M8 strap of each rail every 6 um, the busiest riser carried 0.29 mA with the bumps fed as pads (0.53 mA fed at one point per bump) at the ungated SRAM power, which drops at most about 2 mV on the 3 um to the strap, so the risers keep their 0.16 um and the east region its M7 tracks. The rails in a pin channel are cut off by the macros on both sides, so the grid generator adds a riser of each rail there.
 
-The analysis feeds each rail at the chip's supply bumps, 50 um apart on each rail. VDD bumps stand at x = 25, 75, 125 and 175 um and VSS bumps at x = 0, 50, 100 and 150 um, alternating 25 um apart along rows at y = 14.4, 64.4 and 114.4 um. Each bump is a 12 um square pad, under half the bump pitch, and feeds every M9 strap of its rail that lies wholly under it (one or two), in squares of the strap width. The VSS bumps on the west edge are shared with the neighbouring block. These positions and the least pad size are a requirement on the chip. Fed so, the routed base drops 1.97% (VDD) and 1.82% (VSS). Fed at one point per bump, on the strap nearest the bump's centre, it drops 2.84% and 3.19%, which misses the limit on VSS.
+The analysis feeds each rail at the chip's supply bumps, 50 um apart on each rail. VDD bumps stand at x = 25, 75, 125 and 175 um and VSS bumps at x = 0, 50, 100 and 150 um, alternating 25 um apart along rows at y = 14.4, 64.4 and 114.4 um. Each bump is a 12 um square pad, under half the bump pitch, and feeds every M9 strap of its rail that lies wholly under it (one or two), in squares of the strap width. The VSS bumps on the west edge are shared with the neighbouring block. These positions are a requirement on the chip. Fed so, the routed base drops 1.50% (VDD) and 1.55% (VSS). Fed at one point per bump, on the strap nearest the bump's centre, it drops 2.06% and 2.10%, so the limit holds without any pad size being required of the chip.
 
-The drop is largest at the north ends of the pin channels in the north macro row, 15 um beyond the last bump row, where the clock buffers of the macros draw through the channel's risers and the M5 straps that also carry the SRAM current. A single feed point adds about 9 mV there, because a bump's whole current then enters one strap. The M8 and M9 straps are already the widest and closest that the rules allow, so a change of the mesh cannot spread that current further, and the contact between bump and straps decides the figure.
+With the SRAM clocks gated, the largest drop is no longer at the north ends of the pin channels. Fed at one point per bump it lies at the row buffers of the macro clock branch, by the clock root in the middle of the die (VDD), and at a clock buffer of the deskew unit by the north-west macro (VSS). Before the gates, when each SRAM drew 5.9 mW, the north ends of the north row's pin channels read 2.84% and 3.19%, because a bump's whole current entered a single strap there.
