@@ -117,3 +117,40 @@ A second review of the plan, by reading alone, gave five more cases. Each was wo
      - serious
      - A single mismatch is counted and the running phase is kept. The gearbox takes the new phase only when the next valid PHASE shows the same difference, or after a loss window.
      - Bench ``phase_field``: one corrupted field (counted, no restart, no wrong block), a match, the same corruption again, and a real slip that restarts at its second equal mismatch with an invalid field between.
+
+Macro clock gating
+------------------
+
+The change that gates each SRAM clock pin by its own access (release 1.1) was reviewed in the same way, by reading the requirements, the plan's section on the macro clock gates, the released RTL, constraints and flow scripts, and the Liberty of the macro and of the gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R19
+     - The data registers' gate is an ICGx1. Driving a 25 fF macro clock pin it gives about 302 ps of rising slew at SS (149 ps of delay), against the macro's 227 ps limit and the 60 ps clock pin limit at typical, on all 32 pins in ``func`` and ``shift``. The ECO may not resize a clock cell later.
+     - serious
+     - The macro gates are ICGx5p33DC, chosen by a drive parameter of the ``clock_gate`` wrapper (about 60 ps of slew and 44 ps of delay at SS).
+     - The clock tree stage's macro clock report gives the slew at every macro clock pin at both corners: at most 22.2 ps at FF and 46.7 ps at SS. Sign-off ``clocks`` and ``electrical``.
+   * - R20
+     - Release 1.0 meets the macros' 50 ps input hold by hanging the macro clock pins on a row branch about 40 ps ahead of the registers that feed them at FF. With the gates in the RTL the flow finds no macro pin on a clock net, and gates balanced as ordinary leaves put the macro pins about 108 ps later, failing hold on all 1,280 macro inputs (about 1,750 delay buffers in the pin channels).
+     - serious
+     - The gates' clock pins are taken off the balanced tree and hung on the row branch at the tap that keeps each macro pin, measured through its gate, ahead of its registers. The flow's count check expects the 32 gates.
+     - The same report gives each macro pin's lead at both corners: 42.5 to 61.9 ps at FF. Sign-off hold at FF in every mode. No delay buffer drives a macro input.
+   * - R21
+     - Gated, each macro draws about 2.35 mW by its Liberty, below the 3 mW per SRAM that the drop limit assumes, so limits that added nothing would judge the drop at 37.6 mW of SRAM power instead of 48 mW.
+     - minor
+     - The limits add 0.65 mW to each macro, and the specification's power section states the case.
+     - Sign-off ``ir`` of base and ECO, and ``make ir-points``.
+   * - R22
+     - The plan's power estimate was low: each macro draws 0.768 x 2.69 pJ x 1.074 GHz + 0.13 mW of leakage, 2.35 mW, so 37.6 mW in the SRAMs and about 76.5 mW in all before the gates.
+     - minor
+     - The figures were corrected in the plan.
+     - Sign-off ``power`` with its macro part, and the workload power goal.
+
+The same reading found the design sound in these cases: the registered enables clock the macro on exactly the edge at which it samples them, for a write and a read of one bank in one cycle, at the read start, at a flush on restart and at a line reset in mid-traffic. The gate's enable timing holds with the gate clocked early, ``scan_en`` serves as the test enable, and four-state simulation, equivalence and the ECO's frozen check apply unchanged. Sign-off measures power from the simulated activity of every pin, clock pins included, so the gated clocks count.
