@@ -3,7 +3,7 @@ Integration notes
 
 The demapper is a hard block of 183.978 by 132.3 um, placed with its west edge against the FEC decoder. There is one per line port, so the chip carries two. It ships in two revisions from the same RTL, the same macro placement and the same clock tree. The base has its output bus on the east edge, for a client FEC encoder to the east. The ECO moves the output bus to the south edge and takes wider port budgets, for an encoder to the south. Ports, the ring protocol and the registers are described in :doc:`interface`.
 
-These notes describe release 1.0, whose databases are built from commit ea21a85. Timing, power and drop figures come from the whole sign-off runs of that commit's clean-checkout build and the release runs on its databases, which gave the same figures. The clock and port register figures come from the project's port register script on the same databases.
+These notes describe release 1.1, whose databases are built from commit 9ecc6bb. It differs from release 1.0 (commit ea21a85) in one gate for each SRAM clock pin, which lowers the workload power from 133.6 to 76.6 mW, and in the clock tree and layout that follow from it. Pins, outline, macro placement, supply grid and scan plan are unchanged. Timing, power and drop figures come from the whole sign-off runs of that commit's clean-checkout build. The clock and port register figures come from the project's port register script on the same databases.
 
 Outline and pins
 ----------------
@@ -144,20 +144,20 @@ The latest ``pcs_*`` output arrives at its pin, at SS with derates, at the time 
      - slack against the budget
      - left to the encoder
    * - base
-     - 191.7 ps (``pcs_block[491]``)
-     - +292.3 ps at 419 ps
-     - 711 ps
+     - 222.0 ps (``pcs_block[472]``)
+     - +262.0 ps at 419 ps
+     - 681 ps
    * - ECO
-     - 310.7 ps (``pcs_block[55]``)
-     - +80.3 ps at 512 ps
-     - 592 ps
+     - 303.1 ps (``pcs_block[273]``)
+     - +87.9 ps at 512 ps
+     - 600 ps
 
 The base's output flip-flops stand by the east pins. The ECO keeps them there, since the clock tree is frozen, so its output nets run to the south edge and use most of the wider budget.
 
 Clocks and port registers
 -------------------------
 
-``line_clk`` (931 ps) and ``ring_clk`` (5 ns) are asynchronous and enter at the north edge. The tree is the same in both revisions. The figures below are from the project's port register script (``make port-registers`` and ``make eco-port-registers``) on each routed database with its own extraction. The insertion delay is the mean clock arrival at the registers that the ports feed or are fed by, and the skew is the largest offset of one of them from that mean.
+``line_clk`` (931 ps) and ``ring_clk`` (5 ns) are asynchronous and enter at the north edge. The tree is the same in both revisions. Each SRAM clock pin is driven by a gate of its own, opened only on the cycles on which that port of the macro is written or read, and the gates hang on a branch of their own that reaches the macros ahead of the registers that feed them. No clock leaves the block. The figures below are from the project's port register script (``make port-registers`` and ``make eco-port-registers``) on each routed database with its own extraction. The insertion delay is the mean clock arrival at the registers that the ports feed or are fed by, and the skew is the largest offset of one of them from that mean.
 
 .. list-table::
    :header-rows: 1
@@ -170,23 +170,23 @@ Clocks and port registers
    * - ``line_clk``
      - slow
      - 1,099
-     - 270.7 / 271.4 ps
-     - -4.8 / -5.4 ps
+     - 251.1 / 251.8 ps
+     - +4.0 / -4.6 ps
    * - ``line_clk``
      - fast
      - 1,099
-     - 161.5 / 162.0 ps
-     - -5.6 / -6.0 ps
+     - 149.8 / 150.2 ps
+     - +3.5 / +3.5 ps
    * - ``ring_clk``
      - slow
      - 37
-     - 166.8 / 166.8 ps
-     - +3.2 / +3.2 ps
+     - 170.3 / 170.3 ps
+     - +0.6 / +0.6 ps
    * - ``ring_clk``
      - fast
      - 37
-     - 97.5 / 97.5 ps
-     - +1.5 / +1.5 ps
+     - 99.5 / 99.5 ps
+     - +1.0 / +1.0 ps
 
 The port budgets allow 30 ps of offset. The ECO's arrivals differ from the base's by under 1 ps, because nets beside the clock wires were routed again. Hold at the port registers is taken with a minimum input and output delay of zero from the mean clock arrival, so the margin below is what the chip may lose in its own clock skew and wire delay on the hold side.
 
@@ -199,22 +199,22 @@ The port budgets allow 30 ps of offset. The ECO's arrivals differ from the base'
      - ECO
    * - inputs to their first flip-flops
      - slow
-     - +48.3 ps
-     - +51.8 ps
+     - +49.6 ps
+     - +49.7 ps
    * - inputs to their first flip-flops
      - fast
-     - +18.2 ps
-     - +20.3 ps
+     - +16.8 ps
+     - +16.7 ps
    * - last flip-flops to outputs
      - slow
-     - +60.9 ps
-     - +80.9 ps
+     - +60.1 ps
+     - +74.6 ps
    * - last flip-flops to outputs
      - fast
-     - +27.0 ps
-     - +39.1 ps
+     - +26.2 ps
+     - +34.5 ps
 
-Sign-off's own timing, with its extraction, reads the output hold of the base at +43.0 ps (FF, ``pcs_block[26]``). Hold inside the block closes at +5.0 ps in ``func`` and +4.3 ps of removal in ``shift`` (FF), so flat timing of the chip, whose clock reaches the block through its own tree, should be checked with that margin in mind.
+Sign-off's own timing, with its extraction, reads the worst output hold of both revisions at +39.0 ps (FF, ``scan_out[0]``). Hold inside the block closes at +8.2 ps in ``func`` (+8.9 ps in ``func_eco``) and +6.5 ps of removal in ``shift`` (+6.3 ps on the ECO), at FF, so flat timing of the chip, whose clock reaches the block through its own tree, should be checked with that margin in mind.
 
 Resets and test
 ---------------
@@ -249,29 +249,32 @@ The static drop analysis rests on the chip's bumps as below, and the chip must p
    * - rows
      - y = 14.4, 64.4 and 114.4 um
    * - contact
-     - each bump joined to every M9 strap of its rail that lies wholly under a 12 um square pad centred on it, or more
+     - each bump joined at least to the M9 strap of its rail nearest its centre
    * - shared bumps
      - the ``VSS`` bumps at x = 0 stand on the west edge and are shared with the FEC decoder
 
-.. list-table:: Static drop of the base, workload at TT, SRAMs at their Liberty power
+.. list-table:: Static drop, workload at TT, each SRAM at 3 mW
    :header-rows: 1
 
-   * - feed
+   * - revision and feed
      - ``VDD``
      - ``VSS``
-   * - bumps as 12 um pads (sign-off)
-     - 1.97% (13.8 mV)
-     - 1.82% (12.8 mV)
-   * - one point per bump, on the strap nearest its centre
-     - 2.84% (19.9 mV)
-     - 3.19% (22.3 mV)
+   * - base, bumps as 12 um pads (sign-off)
+     - 1.50% (10.5 mV)
+     - 1.55% (10.9 mV)
+   * - base, one point per bump, on the strap nearest its centre
+     - 2.06% (14.4 mV)
+     - 2.10% (14.7 mV)
+   * - ECO, bumps as 12 um pads (sign-off)
+     - 2.18% (15.3 mV)
+     - 1.55% (10.9 mV)
 
-The limit is 3% per rail, the block's own share. The block leaves about one point of it unused with the pad contact above. Drop in the bumps, the package and the chip's own grid comes on top and is the chip's share. The drop is largest at the north ends of the pin channels in the north macro row, 15 um beyond the last bump row. It rises by about 9 mV there when each bump is joined at one point only, because a bump's whole current then enters a single strap.
+The limit is 3% per rail, the block's own share, and it holds with a single contact point per bump. Drop in the bumps, the package and the chip's own grid comes on top and is the chip's share. On the ECO the largest ``VDD`` drop is at an output buffer in the bottom row (``output2089``), 13 um south of the first bump row, where the ECO placed the buffers of the south pins.
 
 SRAM figures
 ------------
 
-The 16 register files have a typical-only timing view and their own Liberty power. Every timing figure on a path through them carries a 10% derate on that view, and the power and drop figures take their Liberty power of about 5.9 mW each, more than the 3 mW assumed in the drop limit. All of these are estimates.
+The 16 register files have a typical-only timing view and their own Liberty power. Every timing figure on a path through them carries a 10% derate on that view. Gated, each draws about 2.36 mW in the workload by its Liberty, and the power and drop figures add 0.65 mW to each, so they stand for the 3 mW per SRAM that the drop limit assumes. The workload power by Liberty is 76.6 mW on the base and 77.5 mW on the ECO, 10.4 mW below the sign-off figures of 87.0 and 87.9 mW. All of these are estimates.
 
 The ECO
 -------

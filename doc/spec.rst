@@ -284,7 +284,7 @@ The block is a flat rectangle of 184.0 by 132.3 um (1.39 to 1, long east to west
      - x 118 to 183 um, full height
      - ``gearbox``, then ``transcoder`` and ``lane_distributor`` in columns side by side, with the output flip-flops by the east pins and toward the south-east
 
-The die size is derived from the standard-cell area of the synthesized netlist. The first outline, 179.4 by 128.8 um, was sized from the trial synthesis (6,935 um2 at ``CANDIDATES`` = 32). The marker queue of finding R15 of the design review then added 1,059 flip-flops, for 7,510 um2, and the netlist cells took 51.3% of that outline's free rows. The outline was therefore derived again from this netlist, at the specified utilization of 48%. The macros take 4,494 um2, and each has a halo of 1.0 um east and west and 1.62 um north and south. Pairs of macros share a 5.8 um pin channel, and the backs of neighbouring pairs stand 0.1 um apart to keep the spacing between the macros' obstructions on M1 to M3, which reach their edges. The outline gives 18,203 um2 of free rows, in which the netlist cells with scan flip-flops take 47.9%, and 49.9% once the ``scan_en`` tree and repair are added. Of the growth, 4.5 um goes to the width and 3.5 um to the height, to keep the 1.39 to 1 ratio. This leaves about 61 um between the macro rows, wide enough for the merge of the four read buses, and 65 um for the east region. Any horizontal cut through the gearbox is crossed by about 1,000 long wires, which need about half of the region's vertical M3, M5 and M7 tracks.
+The die size is derived from the standard-cell area of the synthesized netlist. The first outline, 179.4 by 128.8 um, was sized from the trial synthesis (6,935 um2 at ``CANDIDATES`` = 32). The marker queue of finding R15 of the design review then added 1,059 flip-flops, for 7,510 um2, and the netlist cells took 51.3% of that outline's free rows. The outline was therefore derived again from this netlist, at the specified utilization of 48%. The macros take 4,494 um2, and each has a halo of 1.0 um east and west and 1.62 um north and south. Pairs of macros share a 5.8 um pin channel, and the backs of neighbouring pairs stand 0.1 um apart to keep the spacing between the macros' obstructions on M1 to M3, which reach their edges. The outline gives 18,203 um2 of free rows, in which the netlist cells with scan flip-flops take 47.9%, and 49.9% once the ``scan_en`` tree and repair are added. The 32 SRAM clock gates of release 1.1 and the layout that follows from them give 48.0% and 50.1%. Of the growth, 4.5 um goes to the width and 3.5 um to the height, to keep the 1.39 to 1 ratio. This leaves about 61 um between the macro rows, wide enough for the merge of the four read buses, and 65 um for the east region. Any horizontal cut through the gearbox is crossed by about 1,000 long wires, which need about half of the region's vertical M3, M5 and M7 tracks.
 
 Each macro is 8.36 by 33.6 um, with all its pins on M4 along one long side and obstructions up to M4. The macros stand upright, and each facing pair is a mirrored macro (pins on its east side) and an upright one (pins on its west side) across one channel. A pair holds the two depth banks of one 64-bit half of an instance, so the channel carries the half's write data once and holds the read mux that chooses between the banks. M5 to M7 pass over the rows.
 
