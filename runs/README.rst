@@ -116,4 +116,68 @@ Each row is one run of the flow that decided something. Placement runs use ideal
      - 0 router, 0 DRC
      - 9,458
 
-``signoff.csv`` beside this table holds the figures of the clean-checkout run's two sign-off runs, written by ``signoff run --record``. Later runs are compared with it.
+   * - :doc:`release_1_1`, gated SRAM clocks, first layout and whole run of the base
+     - e1cc025
+     - GDS, whole sign-off run, all but ``record`` passed
+     - +112.7 (SS, routed)
+     - 0
+     - +8.2 func, +6.5 shift (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,489
+   * - :doc:`release_1_1`, first ECO on the gated base
+     - e1cc025
+     - stopped in the ECO's router, no pin access at a moved output buffer
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`release_1_1`, ECO with blocking wires routed again
+     - c6a635a
+     - GDS, whole sign-off run of the ECO configuration, all but ``record`` passed
+     - +87.9 (SS, routed)
+     - 0
+     - +8.9 func_eco, +6.3 shift (FF)
+     - n/a
+     - 0 router, 0 DRC
+     - 9,497
+   * - :doc:`release_1_1`, base, ``make -k signoff`` from a clean checkout
+     - 9ecc6bb
+     - GDS, whole sign-off run with lock, SIGNOFF PASS
+     - +112.7 (SS, routed)
+     - 0
+     - +8.2 func, +6.5 shift (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,489
+   * - :doc:`release_1_1`, ECO on that base
+     - 9ecc6bb
+     - GDS, whole sign-off run with lock, SIGNOFF PASS
+     - +87.9 (SS, routed)
+     - 0
+     - +8.9 func_eco, +6.3 shift (FF)
+     - n/a
+     - 0 router, 0 DRC
+     - 9,497
+   * - :doc:`release_1_1`, base, ``--release`` on the clean-checkout database
+     - 554dd84 (database of 9ecc6bb)
+     - release run, SIGNOFF PASS
+     - +112.7 (SS, routed)
+     - 0
+     - +8.2 func, +6.5 shift (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,489
+   * - :doc:`release_1_1`, ECO, ``--release`` on the clean-checkout database
+     - 554dd84 (database of 9ecc6bb)
+     - release run, SIGNOFF PASS
+     - +87.9 (SS, routed)
+     - 0
+     - +8.9 func_eco, +6.3 shift (FF)
+     - n/a
+     - 0 router, 0 DRC
+     - 9,497
+
+``signoff.csv`` beside this table holds the figures of the latest clean-checkout run's two sign-off runs (release 1.1, commit 9ecc6bb), written by ``signoff run --record``. Later runs are compared with it.
