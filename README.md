@@ -43,7 +43,7 @@ Open and weaknesses:
 - Each sign-off run's DRC deck covers 54 of the die's 266 windows, drawn by the command. Four other draws on the base (`--seed` 1 to 4) found no marker, and the five draws together covered 157 of the 266 windows (counted by `scripts/drc_windows.py`), so 109 were never checked. The kit has no antenna rules and no LVS deck, so LVS traces metal to the cells' pins, with the SRAMs as black boxes.
 - A stuck-on enable of an SRAM clock gate changes power only, so no bench run could see it. No such mutant was in the mutant check's draw.
 - The south macro row keeps about 60 ps of clock lead at FF against the 40 ps aimed at, because the earliest tap of the tree is the only one early enough for it. The macro inputs keep over 500 ps of setup slack at SS.
-- Macro clock pin leads and slews are reported by the flow at the clock tree stage, on placement estimates. After routing, sign-off judges hold, slew and the clocks, but no per-pin lead was read.
+- Macro clock pin leads and slews are reported by the flow at the clock tree stage, on placement estimates. After routing, sign-off judges hold, slew and the clocks, but no per-pin lead was read. By the same estimate the north row buffer's loads see about 115 ps of slew at SS even at the largest size, since its net runs about 70 um from the root. The routed layout passes sign-off's clock pin slew and electrical checks.
 - Hold closes with thin margins inside the block: +8.2 ps (func, FF) and +6.5 ps of removal (shift, FF). At the port registers the margin is at least +16.7 ps.
 - A line reset shorter than about two `ring_clk` periods can pass between the ring-side synchronizer's samples and set no `STATUS` bit (described in the interface).
 - The dense M8 and M9 mesh leaves no room for chip wires over the block.
