@@ -29,6 +29,9 @@ export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/check_macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.62
 export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
+# Spare cells for metal-only changes go in as fixed cells before placement,
+# so that the logic is placed around them.
+export POST_TAPCELL_TCL = $(DESIGN_DIR)/spares.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/layer_rc.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/check_supplies.tcl

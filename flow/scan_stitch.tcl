@@ -228,13 +228,20 @@ namespace eval scan {
   }
 }
 
+# Spare scan flops have their clock tied low and stay out of every chain.
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
 }
+source [file join [file dirname [info script]] spare_cells.tcl]
+lassign [spare::audit $block] spare_count spare_faults spare_line
+if {[llength $spare_faults] > 0} {
+  utl::error FLW 867 "scan: $spare_line"
+}
+utl::info FLW 868 "scan: $spare_line, none in a chain"
 
 set by_domain [dict create line_clk {} ring_clk {}]
 foreach flop $flops {

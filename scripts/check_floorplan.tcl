@@ -386,11 +386,19 @@ proc crossing_stage {flop} {
   return 0
 }
 
+# spare cells: fixed, tied and out of the chains, so left out of the counts
+source [file join [file dirname [info script]] .. flow spare_cells.tcl]
+lassign [spare::audit $block] spare_count spare_faults spare_line
+result spares [expr {$spare_count > 0 && [llength $spare_faults] == 0}] $spare_line
+
 set scan_flops 0
 set plain_flops 0
 set wrong_enable 0
 foreach cell $cells {
   set master [[$cell getMaster] getName]
+  if {[spare::is_spare $cell]} {
+    continue
+  }
   if {[string match SDFH* $master]} {
     incr scan_flops
     if {[source_of [$cell findITerm SE]] ne "scan_en"} {

@@ -90,10 +90,18 @@ proc flop_loads {inst} {
   return [list [lsort -unique $flops] $faults]
 }
 
+# Spare set-reset flops have their set and reset tied high and drive
+# nothing, so they are no reset stages.
+source [file join [file dirname [info script]] .. flow spare_cells.tcl]
+lassign [spare::audit $block] spare_count spare_faults spare_line
+if {![info exists ::env(CHECK_NETLIST)]} {
+  result spares [expr {$spare_count > 0 && [llength $spare_faults] == 0}] $spare_line
+}
+
 # cleared stages and the two plain flip-flops behind them
 set stages {}
 foreach inst [$block getInsts] {
-  if {[cleared [$inst getMaster]]} {
+  if {[cleared [$inst getMaster]] && ![spare::is_spare $inst]} {
     lappend stages $inst
   }
 }

@@ -225,6 +225,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--break-chain", type=int, help="tie the scan input of this chain's middle flop low")
+    parser.add_argument("--spare-in-chain", type=int, help="put a spare scan flop into this chain, ahead of its middle flop")
     parser.add_argument("--threads", type=int, default=3)
     args = parser.parse_args()
 
@@ -245,6 +246,27 @@ def main():
         body = re.sub(r"\.SI\s*\(.*?\)", ".SI(1'b0)", text[start:end], flags=re.S)
         text = text[:start] + body + text[end:]
         print(f"chain {args.break_chain}: scan input of {name} tied low")
+    # A spare scan flop has its clock tied low, so a chain through it stops.
+    if args.spare_in_chain is not None:
+        spares = [index for index, (cell, name, _, _) in enumerate(instances)
+                  if name.startswith("spare_") and cell.startswith("SDFH")]
+        if not spares:
+            fail("no spare scan flop in the netlist")
+        flops = chains[args.spare_in_chain]["flops"]
+        middle = flops[len(flops) // 2]
+        link = "spare_chain_link"
+        edits = []
+        cell, name, pins, span = instances[middle]
+        edits.append((span, re.sub(r"\.SI\s*\(.*?\)", f".SI({link})", text[span[0]:span[1]], flags=re.S)))
+        spare_cell, spare_name, spare_pins, spare_span = instances[spares[0]]
+        body = re.sub(r"\.SI\s*\(.*?\)", f".SI({pins['SI']})", text[spare_span[0]:spare_span[1]], flags=re.S)
+        body = re.sub(r",?\s*\.QN\s*\(\s*\)", "", body)
+        edits.append((spare_span, body + f",\n    .QN({link})"))
+        for (start, end), replacement in sorted(edits, reverse=True):
+            text = text[:start] + replacement + text[end:]
+        declaration = text.rfind("\n", 0, min(instances[0][3][0], spare_span[0], span[0]))
+        text = text[:declaration] + f"\n wire {link};" + text[declaration:]
+        print(f"chain {args.spare_in_chain}: {spare_name} put ahead of {name}")
     with open(os.path.join(folder, "netlist.v"), "w") as out:
         out.write("`timescale 1ps/1ps\n" + text)
     write_models(folder)
