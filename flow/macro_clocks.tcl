@@ -303,33 +303,67 @@ dict for {row members} $rows {
   dict set plan $row [list $row_buffer $target $row_point $registers [lmap member $members {lindex $member 0}] $buffers]
 }
 
-# Each round measures the delay from the tap to the row buffer and on to
-# the macros, and moves the row buffer to the tap that then comes nearest.
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set moves 0
-  dict for {row entry} $plan {
-    lassign $entry row_buffer target point registers macros buffers
-    set input [$row_buffer findITerm A]
-    set tapped [lsearch -inline -index 0 $taps [$input getNet]]
-    set start [macro_clock::iterm_arrival $input $corner]
-    set times {}
-    foreach inst_name $macros {
-      lappend times [macro_clock::macro_arrival $inst_name $pins_of $corner]
+# Each tap that is early enough is tried with the row buffer by its nearest
+# pin and at points on the way from there to the row, inside the band
+# between the macro rows, and the row keeps the place whose macros arrive
+# nearest the target without passing it, since the buffer sizes below can
+# only add delay. A search that stepped from tap to tap by the measured
+# delay settled 40 ps late once the register tree's root had moved.
+set band_low [$core yMin]
+set band_high [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMax] < $middle} {
+      set band_low [expr {max($band_low, [$box yMax])}]
+    } else {
+      set band_high [expr {min($band_high, [$box yMin])}]
     }
-    set end [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set aim [expr {$target - ($end - $start) - ($start - [lindex $tapped 1])}]
-    set tap [macro_clock::choose $taps $point $aim]
-    if {$tap ne "" && [lindex $tap 0] ne [$input getNet]} {
+  }
+}
+set band_margin [expr {4 * $dbu}]
+dict for {row entry} $plan {
+  lassign $entry row_buffer target point registers macros buffers
+  set input [$row_buffer findITerm A]
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net time
+    if {$time > $target - 20.0 || [string match macro_clock_* [$net getName]]} {
+      continue
+    }
+    lassign [macro_clock::nearest $net $point] pin distance
+    if {$distance > $macro_clock::reach} {
+      continue
+    }
+    foreach share {0.0 0.25 0.5 0.75} {
+      set x [expr {int([lindex $pin 0] + $share * ([lindex $point 0] - [lindex $pin 0]))}]
+      set y [expr {int([lindex $pin 1] + $share * ([lindex $point 1] - [lindex $pin 1]))}]
+      set y [expr {min(max($y, $band_low + $band_margin), $band_high - $band_margin)}]
       $input disconnect
-      $input connect [lindex $tap 0]
-      $row_buffer setLocation {*}[lindex [macro_clock::nearest [lindex $tap 0] $point] 0]
-      incr moves
+      $input connect $net
+      $row_buffer setLocation $x $y
+      estimate_parasitics -placement
+      set times {}
+      foreach inst_name $macros {
+        lappend times [macro_clock::macro_arrival $inst_name $pins_of $corner]
+      }
+      set end [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set cost [expr {$end > $target ? 1000.0 + $end - $target : $target - $end}]
+      utl::info FLW 898 [format "macro clocks: %s row on %s at %.1f %.1f, macros at %.1f ps, target %.1f ps" \
+        $row [$net getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $end $target]
+      if {$cost < $best_cost} {
+        set best [list $net [list $x $y]]
+        set best_cost $cost
+      }
     }
   }
-  if {$moves == 0} {
-    break
+  if {$best eq ""} {
+    utl::error FLW 899 "macro clocks: no tap for the $row row"
   }
+  $input disconnect
+  $input connect [lindex $best 0]
+  $row_buffer setLocation {*}[lindex $best 1]
 }
 
 # Sizes of the row buffer, then of each macro's buffer, trim the arrivals.
