@@ -22,6 +22,13 @@ proc draw {} {
   gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   save_image -width $width $::env(REPORTS_DIR)/routed_clock.png
+
+  # spare clusters over the placed cells
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  select -type Inst -name spare_* -highlight 0
+  gui::clear_selections
+  save_image -width $width $::env(REPORTS_DIR)/routed_spares.png
 }
 
 gui::show draw false
