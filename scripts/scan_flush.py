@@ -257,9 +257,11 @@ def main():
         link = "spare_chain_link"
         edits = []
         cell, name, pins, span = instances[middle]
-        edits.append((span, re.sub(r"\.SI\s*\(.*?\)", f".SI({link})", text[span[0]:span[1]], flags=re.S)))
+        edits.append((span, re.sub(r"\.SI\s*\(.*?\)", lambda _: f".SI({link})", text[span[0]:span[1]], flags=re.S)))
         spare_cell, spare_name, spare_pins, spare_span = instances[spares[0]]
-        body = re.sub(r"\.SI\s*\(.*?\)", f".SI({pins['SI']})", text[spare_span[0]:spare_span[1]], flags=re.S)
+        # an escaped name ends at white space
+        source = pins["SI"] + (" " if pins["SI"].startswith("\\") else "")
+        body = re.sub(r"\.SI\s*\(.*?\)", lambda _: f".SI({source})", text[spare_span[0]:spare_span[1]], flags=re.S)
         body = re.sub(r",?\s*\.QN\s*\(\s*\)", "", body)
         edits.append((spare_span, body + f",\n    .QN({link})"))
         for (start, end), replacement in sorted(edits, reverse=True):
