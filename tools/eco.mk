@@ -15,7 +15,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(ECO_SDC) CONSTRAINTS_FILE=$(ECO_SDC) DONT_USE_CELLS='$(PNR_DONT_USE)' \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) ECO_BASE=$(ECO_BASE)
 
-.PHONY: eco eco-check eco-check-cases eco-port-registers
+.PHONY: eco eco-check eco-check-cases eco-port-registers eco-macro-clock-pins
 eco: $(ECO_FINAL)/demapper.def $(ECO_FINAL)/demapper.gds
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) $(ECO_INPUTS)
@@ -66,3 +66,36 @@ eco-check-cases: $(ECO_CHECK_DIR)/base.snapshot
 eco-port-registers: $(ECO_RESULTS)/6_final.def
 	$(ECO_FLOW) NUM_CORES=3 run RUN_SCRIPT=$(CURDIR)/scripts/port_registers.tcl RUN_LOG_NAME_STEM=port_registers \
 	  PORT_REGISTERS_SDC=6_1_fill.sdc
+
+# lead and slew of the gated macro clock pins on the ECO's database
+eco-macro-clock-pins: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) $(MACRO_CLOCK_PINS) MACRO_CLOCK_PINS_SDC=6_1_fill.sdc
+
+# A metal-only change rehearsed on a copy of the ECO's routed database: a
+# spare flop joins a ring_clk leaf and a spare buffer goes into a register's
+# data input. The sign-off command's frozen, routing and drc checks then judge
+# it against the ECO's database with the base layers kept. It is no part of
+# any release, and its configuration is written into its own folder.
+REHEARSAL_WORK := $(CURDIR)/build/rehearsal
+REHEARSAL_RESULTS := $(REHEARSAL_WORK)/results/asap7/demapper/base
+REHEARSAL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(REHEARSAL_WORK) YOSYS_EXE=/bin/false \
+  SDC_FILE=$(ECO_SDC) CONSTRAINTS_FILE=$(ECO_SDC) DONT_USE_CELLS='$(PNR_DONT_USE)' \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) REHEARSAL_START=$(ECO_RESULTS)/6_final.odb
+
+.PHONY: spare-rehearsal
+spare-rehearsal: $(ECO_FINAL)/demapper.def $(ECO_FINAL)/demapper.gds
+	rm -rf $(REHEARSAL_WORK)
+	mkdir -p $(REHEARSAL_RESULTS) $(REHEARSAL_WORK)/final
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(REHEARSAL_RESULTS)/6_1_fill.sdc
+	$(REHEARSAL_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/spare_rehearsal.tcl RUN_LOG_NAME_STEM=5_rehearsal
+	$(REHEARSAL_FLOW) do-6_report do-gds
+	for kind in def v gds; do cp $(REHEARSAL_RESULTS)/6_final.$$kind $(REHEARSAL_WORK)/final/demapper.$$kind; done
+	sed -e '1i name = "demapper-rehearsal"' \
+	  -e 's|^layout = .*|layout = "build/rehearsal/final/demapper.def"|' \
+	  -e 's|^stream = .*|stream = "build/rehearsal/final/demapper.gds"|' \
+	  -e 's|^base = .*|base = "build/eco/final/demapper.def"|' \
+	  -e 's|^keep = .*|keep = ["base_layers", "ports", "pins", "outline"]|' \
+	  signoff/demapper_eco.toml > $(REHEARSAL_WORK)/demapper_rehearsal.toml
+	signoff run $(REHEARSAL_WORK)/demapper_rehearsal.toml --only frozen,routing,drc \
+	  -j $(SIGNOFF_THREADS) --out build/signoff/rehearsal

@@ -44,6 +44,7 @@ $(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(PNR_SCRIPTS)
 .PHONY: floorplan place congestion pnr-pictures check-floorplan check-floorplan-cases pnr-ci clean-pnr
 .PHONY: check-reset-fanout check-reset-fanout-cases
 .PHONY: cts grt route layout routed-pictures port-registers scan-flush scan-flush-cases pnr-summary
+.PHONY: macro-clock-pins hold-buffers spare-cases spare-reach
 
 floorplan: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
 	$(PNR_FLOW) floorplan
@@ -90,7 +91,25 @@ check-reset-fanout-cases:
 	  > $(PNR_LOGS)/check_reset_fanout_bad.log 2>&1
 	grep '^fail' $(PNR_LOGS)/check_reset_fanout_bad.log
 
-pnr-ci: place check-floorplan check-floorplan-cases check-reset-fanout check-reset-fanout-cases
+# The placement, reset fan-out and constraint checks must each refuse a
+# placed design in which one spare input sits on a logic net.
+SPARE_CASE_DEF := $(PNR_RESULTS)/spare_on_logic.def
+spare-cases: place
+	SPARE_CASE_IN=$(PNR_RESULTS)/3_place.def SPARE_CASE_OUT=$(SPARE_CASE_DEF) \
+	  $(PNR_EXE) -no_init -exit -threads 3 tests/cases/spare_on_logic.tcl > $(PNR_LOGS)/spare_case.log 2>&1
+	! CHECK_DEF=$(SPARE_CASE_DEF) CHECK_CONFIG=$(PNR_CONFIG) \
+	  $(PNR_EXE) -no_init -exit -threads 3 scripts/check_floorplan.tcl \
+	  > $(PNR_LOGS)/check_floorplan_spare.log 2>&1
+	grep '^fail spares' $(PNR_LOGS)/check_floorplan_spare.log
+	! CHECK_DEF=$(SPARE_CASE_DEF) $(PNR_EXE) -no_init -exit -threads 3 scripts/check_reset_fanout.tcl \
+	  > $(PNR_LOGS)/check_reset_fanout_spare.log 2>&1
+	grep '^fail spares' $(PNR_LOGS)/check_reset_fanout_spare.log
+	! $(PNR_FLOW) NUM_CORES=3 CASES_DIR=$(CURDIR)/tests/cases CHECK_SCRIPTS_DIR=$(CURDIR)/flow \
+	  run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_constraints.tcl RUN_LOG_NAME_STEM=spare_constraints \
+	  > $(PNR_LOGS)/spare_constraints_run.log 2>&1
+	grep 'FLW-0834' $(PNR_LOGS)/spare_constraints.log
+
+pnr-ci: place check-floorplan check-floorplan-cases check-reset-fanout check-reset-fanout-cases spare-cases
 
 clean-pnr:
 	rm -rf $(PNR_WORK)
@@ -139,6 +158,24 @@ port-registers: $(PNR_RESULTS)/6_final.def
 	$(PNR_FLOW) NUM_CORES=3 run RUN_SCRIPT=$(CURDIR)/scripts/port_registers.tcl \
 	  RUN_LOG_NAME_STEM=port_registers
 
+# lead and slew of the 32 gated macro clock pins on the routed database, each
+# corner extracted and timed in a session of its own, two threads each;
+# MACRO_CLOCK_PINS_DEF=FILE reads a DEF of it instead
+MACRO_CLOCK_PINS = NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/scripts/macro_clock_pins.tcl \
+  RUN_LOG_NAME_STEM=macro_clock_pins
+macro-clock-pins: $(PNR_RESULTS)/6_final.def
+	$(PNR_FLOW) $(MACRO_CLOCK_PINS)
+
+# distance from each unit's registers to the nearest spare flip-flop
+SPARE_REACH_DEF ?= $(PNR_FINAL)/demapper.def
+spare-reach: $(SPARE_REACH_DEF)
+	SPARE_REACH_DEF=$(SPARE_REACH_DEF) $(PNR_EXE) -no_init -exit -threads 2 scripts/spare_reach.tcl
+
+# hold buffers by the register group that they feed, on the routed database
+hold-buffers: $(PNR_RESULTS)/6_final.def
+	$(PNR_FLOW) NUM_CORES=3 run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl \
+	  RUN_LOG_NAME_STEM=hold_buffers
+
 # scan shift through every chain of the final netlist, and a broken chain
 # that the same run must refuse
 SCAN_FLUSH = python3 scripts/scan_flush.py --netlist $(PNR_FINAL)/demapper.v --work $(PNR_WORK)/scan_flush
@@ -148,6 +185,8 @@ scan-flush: $(PNR_FINAL)/demapper.def
 scan-flush-cases: $(PNR_FINAL)/demapper.def
 	! $(SCAN_FLUSH) --break-chain 3 > $(PNR_LOGS)/scan_flush_broken.log 2>&1
 	grep '^fail' $(PNR_LOGS)/scan_flush_broken.log
+	! $(SCAN_FLUSH) --spare-in-chain 5 > $(PNR_LOGS)/scan_flush_spare.log 2>&1
+	grep '^fail chain 5' $(PNR_LOGS)/scan_flush_spare.log
 
 # figures of every stage after placement, from the reports and logs
 pnr-summary:
