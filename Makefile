@@ -51,6 +51,9 @@ signoff-scripts: layout eco
 	$(MAKE) check-reset-fanout RESET_FANOUT_DEF=$(PNR_FINAL)/demapper.def
 	$(MAKE) check-reset-fanout-cases
 	$(MAKE) eco-check eco-check-cases eco-port-registers
+	$(MAKE) spare-cases spare-reach
+	$(MAKE) spare-reach SPARE_REACH_DEF=build/eco/final/demapper.def
+	$(MAKE) macro-clock-pins eco-macro-clock-pins hold-buffers
 	$(MAKE) views check-views-edge-cases
 
 # Static drop of the routed base with each bump fed at one point on its
