@@ -5,38 +5,38 @@ demapper,bench_latency_cycles,19
 demapper,bench_overhead_wait_cycles,26
 demapper,bench_traffic_end_ns,80895.1
 demapper,bench_traffic_start_ns,31182.5
-demapper,cell_area_um2,9488.61
+demapper,cell_area_um2,9554.84
 demapper,core_area_um2,23661.8
 demapper,die_area_um2,24340.3
 demapper,excepted_endpoints,1120
 demapper,exceptions,23
-demapper,hold_slack_ns,0.006537
+demapper,hold_slack_ns,0.00464
 demapper,max_delays_ns,4.862
 demapper,period_ns,0.931
-demapper,power_mw,86.9819
-demapper,setup_slack_ns,0.112731
+demapper,power_mw,86.1559
+demapper,setup_slack_ns,0.15084
 demapper,synth_cells,50532
 demapper,timed_endpoints,54416
-demapper,wire_length_um,453133
-demapper,workload_power_mw,76.5819
+demapper,wire_length_um,449822
+demapper,workload_power_mw,75.7559
 demapper_eco,bench_blocks_per_cycle,5.83
 demapper_eco,bench_cycles,147554
 demapper_eco,bench_latency_cycles,19
 demapper_eco,bench_overhead_wait_cycles,26
 demapper_eco,bench_traffic_end_ns,80895.1
 demapper_eco,bench_traffic_start_ns,31182.5
-demapper_eco,cell_area_um2,9496.55
+demapper_eco,cell_area_um2,9561.27
 demapper_eco,core_area_um2,23661.8
 demapper_eco,die_area_um2,24340.3
-demapper_eco,eco_changed_cells_pct,1.54213
+demapper_eco,eco_changed_cells_pct,1.49094
 demapper_eco,excepted_endpoints,1120
 demapper_eco,exceptions,23
-demapper_eco,hold_slack_ns,0.006278
+demapper_eco,hold_slack_ns,0.004601
 demapper_eco,max_delays_ns,4.862
 demapper_eco,period_ns,0.931
-demapper_eco,power_mw,87.9206
-demapper_eco,setup_slack_ns,0.087941
+demapper_eco,power_mw,87.0714
+demapper_eco,setup_slack_ns,0.086865
 demapper_eco,synth_cells,50532
 demapper_eco,timed_endpoints,54416
-demapper_eco,wire_length_um,505381
-demapper_eco,workload_power_mw,77.5206
+demapper_eco,wire_length_um,501320
+demapper_eco,workload_power_mw,76.6714
