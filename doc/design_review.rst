@@ -141,7 +141,7 @@ The change that gates each SRAM clock pin by its own access (release 1.1) was re
      - Release 1.0 meets the macros' 50 ps input hold by hanging the macro clock pins on a row branch about 40 ps ahead of the registers that feed them at FF. With the gates in the RTL the flow finds no macro pin on a clock net, and gates balanced as ordinary leaves put the macro pins about 108 ps later, failing hold on all 1,280 macro inputs (about 1,750 delay buffers in the pin channels).
      - serious
      - The gates' clock pins are taken off the balanced tree and hung on the row branch at the tap that keeps each macro pin, measured through its gate, ahead of its registers. The flow's count check expects the 32 gates.
-     - The same report gives each macro pin's lead at both corners: 42.5 to 61.9 ps at FF. Sign-off hold at FF in every mode. No delay buffer drives a macro input.
+     - The same report gives each macro pin's lead at both corners: 42.5 to 61.9 ps at FF in release 1.1, and 47.6 to 58.4 ps in release 1.2. Sign-off hold at FF in every mode. The hold buffer count of the routed base (``make hold-buffers``) finds no delay buffer at a macro input in release 1.2, and 22 buffers at 43 write data and address inputs in release 1.1.
    * - R21
      - Gated, each macro draws about 2.35 mW by its Liberty, below the 3 mW per SRAM that the drop limit assumes, so limits that added nothing would judge the drop at 37.6 mW of SRAM power instead of 48 mW.
      - minor
@@ -154,3 +154,43 @@ The change that gates each SRAM clock pin by its own access (release 1.1) was re
      - Sign-off ``power`` with its macro part, and the workload power goal.
 
 The same reading found the design sound in these cases: the registered enables clock the macro on exactly the edge at which it samples them, for a write and a read of one bank in one cycle, at the read start, at a flush on restart and at a line reset in mid-traffic. The gate's enable timing holds with the gate clocked early, ``scan_en`` serves as the test enable, and four-state simulation, equivalence and the ECO's frozen check apply unchanged. Sign-off measures power from the simulated activity of every pin, clock pins included, so the gated clocks count.
+
+Spare cells
+-----------
+
+The change that adds spare cells for metal-only changes (release 1.2) was reviewed in the same way, by reading the requirements, the plan's section on the spares, the released flow scripts and the project's own checks, and by working the planned first use, the fix of the short line reset, through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R23
+     - Scan stitching runs after the spares are placed and takes every ``SDFH`` flop. A spare ``SDFHx1`` is clocked from a tie cell, so its clock traces to no port and the flow stops. Allowed into a chain, the unclocked flop would stop that chain's shift.
+     - serious
+     - The scan swap runs before the spares are placed, and stitching leaves out ``spare_*`` by name and reports the spares on a line of its own. No spare is in a chain.
+     - The stitch's spare line at the first placement with spares (960 cells, none in a chain). Scan flush of the routed base and ECO through all eight chains, and the flush of the base with a spare scan flop put into chain 5, which fails (157 of 300 bits wrong).
+   * - R24
+     - The flow's constraint check fails on any warning of ``check_setup``. A flop whose clock pin is tied low is reported as unclocked and its data pin as an unconstrained end point, 192 times with 48 clusters.
+     - serious
+     - The check counts the items of each warning, sets the spares' pins apart and fails on any other unclocked register or unconstrained end point, and on a warning without items. It reports the spares on a line of their own.
+     - The constraint check after global placement (192 spare pins, no other item). ``make spare-cases``: the check fails on the placed design with one spare input moved onto ``scan_en``.
+   * - R25
+     - The placement check counts the spare ``DFFHQNx1`` as plain flops left by the scan swap and the spare ``SDFHx1`` as scan flops on no chain, and the reset fan-out check takes each spare ``DFFASRHQNx1`` for a cleared reset stage with no flop load. Both would fail in CI and in ``make signoff``.
+     - serious
+     - Both leave out ``spare_*`` by name and give a line for the spares: count by kind, every input on a spare tie cell, no output net, all fixed.
+     - CI's placement check and reset fan-out check, and ``make spare-cases``, in which each fails on the spare input moved onto ``scan_en``.
+   * - R26
+     - The first planned use puts a spare flop on ``ring_clk`` and rewires a register input. Under the timing ECO's own configuration the ``frozen`` check (logic and clock tree against the base) then fails, and the ECO stage leaves dont-touch marks on every clock net and clocked cell, which refuse the new connections.
+     - medium
+     - A metal-only change is a patch with a sign-off configuration of its own for each patched revision, whose ``[frozen]`` start is that revision's 1.2 database and which keeps the base layers, ports, pins and outline. The timing ECO's configuration is unchanged. The patch script clears the dont-touch marks on the one clock net, spare and register that it joins.
+     - The rehearsal on a copy of the routed ECO (``make spare-rehearsal``), and the sign-off runs of release 1.3.
+   * - R27
+     - A cluster (four flops of 1.08 to 1.40 um, an ICGx1, twelve gates and three tie cells) needs about 11 um of row, not one or two rows of 3 to 4 um, and the planned count of clusters gives about 1,000 cells, 1.7% of the placed cells.
+     - minor
+     - Each cluster stands in three rows of at most 3.9 um. The counts were corrected, and utilization rises by about 0.9 point.
+     - The spare line of the placement check (960 cells in 48 clusters, by kind) and its utilization figures, in the release record.

@@ -3,7 +3,7 @@ Integration notes
 
 The demapper is a hard block of 183.978 by 132.3 um, placed with its west edge against the FEC decoder. There is one per line port, so the chip carries two. It ships in two revisions from the same RTL, the same macro placement and the same clock tree. The base has its output bus on the east edge, for a client FEC encoder to the east. The ECO moves the output bus to the south edge and takes wider port budgets, for an encoder to the south. Ports, the ring protocol and the registers are described in :doc:`interface`.
 
-These notes describe release 1.1, whose databases are built from commit 9ecc6bb. It differs from release 1.0 (commit ea21a85) in one gate for each SRAM clock pin, which lowers the workload power from 133.6 to 76.6 mW, and in the clock tree and layout that follow from it. Pins, outline, macro placement, supply grid and scan plan are unchanged. Timing, power and drop figures come from the whole sign-off runs of that commit's clean-checkout build. The clock and port register figures come from the project's port register script on the same databases.
+These notes describe release 1.2, whose databases are built from commit 830c041. It differs from release 1.1 (commit 7580c69, databases from commit 9ecc6bb) in 48 clusters of spare cells for changes of metal and vias only, in the tap of the macro clock branch that the new placement called for, and in the layout that follows from them. Pins, outline, macro placement, supply grid, scan plan and clock plan are unchanged, and so are the RTL and the constraints. Timing, power and drop figures come from the whole sign-off runs of that commit's clean-checkout build. The clock and port register figures come from the project's port register script on the same databases.
 
 Outline and pins
 ----------------
@@ -144,13 +144,13 @@ The latest ``pcs_*`` output arrives at its pin, at SS with derates, at the time 
      - slack against the budget
      - left to the encoder
    * - base
-     - 222.0 ps (``pcs_block[472]``)
-     - +262.0 ps at 419 ps
-     - 681 ps
+     - 207.2 ps (``pcs_block[239]``)
+     - +276.8 ps at 419 ps
+     - 696 ps
    * - ECO
-     - 303.1 ps (``pcs_block[273]``)
-     - +87.9 ps at 512 ps
-     - 600 ps
+     - 304.1 ps (``pcs_block[520]``)
+     - +86.9 ps at 512 ps
+     - 599 ps
 
 The base's output flip-flops stand by the east pins. The ECO keeps them there, since the clock tree is frozen, so its output nets run to the south edge and use most of the wider budget.
 
@@ -170,23 +170,23 @@ Clocks and port registers
    * - ``line_clk``
      - slow
      - 1,099
-     - 251.1 / 251.8 ps
-     - +4.0 / -4.6 ps
+     - 248.2 / 249.0 ps
+     - -6.1 / -6.7 ps
    * - ``line_clk``
      - fast
      - 1,099
-     - 149.8 / 150.2 ps
-     - +3.5 / +3.5 ps
+     - 147.8 / 148.3 ps
+     - +6.7 / +6.6 ps
    * - ``ring_clk``
      - slow
      - 37
-     - 170.3 / 170.3 ps
-     - +0.6 / +0.6 ps
+     - 170.6 / 170.6 ps
+     - +1.5 / +1.5 ps
    * - ``ring_clk``
      - fast
      - 37
-     - 99.5 / 99.5 ps
-     - +1.0 / +1.0 ps
+     - 99.8 / 99.8 ps
+     - +1.6 / +1.6 ps
 
 The port budgets allow 30 ps of offset. The ECO's arrivals differ from the base's by under 1 ps, because nets beside the clock wires were routed again. Hold at the port registers is taken with a minimum input and output delay of zero from the mean clock arrival, so the margin below is what the chip may lose in its own clock skew and wire delay on the hold side.
 
@@ -199,22 +199,22 @@ The port budgets allow 30 ps of offset. The ECO's arrivals differ from the base'
      - ECO
    * - inputs to their first flip-flops
      - slow
-     - +49.6 ps
-     - +49.7 ps
+     - +46.1 ps
+     - +43.2 ps
    * - inputs to their first flip-flops
      - fast
-     - +16.8 ps
-     - +16.7 ps
+     - +16.3 ps
+     - +14.5 ps
    * - last flip-flops to outputs
      - slow
-     - +60.1 ps
-     - +74.6 ps
+     - +63.9 ps
+     - +76.0 ps
    * - last flip-flops to outputs
      - fast
-     - +26.2 ps
-     - +34.5 ps
+     - +27.9 ps
+     - +35.7 ps
 
-Sign-off's own timing, with its extraction, reads the worst output hold of both revisions at +39.0 ps (FF, ``scan_out[0]``). Hold inside the block closes at +8.2 ps in ``func`` (+8.9 ps in ``func_eco``) and +6.5 ps of removal in ``shift`` (+6.3 ps on the ECO), at FF, so flat timing of the chip, whose clock reaches the block through its own tree, should be checked with that margin in mind.
+Sign-off's own timing, with its extraction, reads the worst output hold at +37.8 ps on the base and +36.8 ps on the ECO (FF, ``scan_out[0]``). Hold inside the block closes at +4.6 ps in ``func`` and ``func_eco``, on a scan input (``u_overhead_gmp.s1_word[99]``), and +10.2 ps of removal in ``shift``, at FF on both revisions, so flat timing of the chip, whose clock reaches the block through its own tree, should be checked with that margin in mind.
 
 Resets and test
 ---------------
@@ -227,6 +227,13 @@ Ring node
 The block is one node of the chip's register ring. Its ``ring_in_*`` port takes the words of the previous node and its ``ring_out_*`` port drives the next, and every word that passes leaves two ``ring_clk`` cycles after it arrived. A transaction is sent with a hop count equal to the number of nodes between the ring's master and the addressed node. Each node that forwards a header with done clear decrements the count, and the node that sees zero executes the transaction and sets done, so the chip's wiring order of the nodes fixes the hop count of each demapper. With two demappers on the chip, the one nearer the master answers at the lower count.
 
 While the ring domain is in reset, the node drives no valid word and drops the words that arrive, so a transaction that passes through a node in reset is lost and the master must time it out. After release the node drops every word until the first header. A line reset alone leaves the node running, and reads then return the values held before the reset with the stale bit of ``STATUS`` set. A line reset shorter than about two ``ring_clk`` periods can pass between the ring-side synchronizer's samples and set no ``STATUS`` bit.
+
+Spare cells
+-----------
+
+Both revisions carry the same 48 clusters of spare cells at the same places, 960 cells in all, for changes of metal and vias only (:doc:`spec`, spare cells). Each cluster holds two DFFHQNx1, a DFFASRHQNx1, an SDFHx1, an ICGx1, INVx1, INVx2, BUFx2, BUFx4f, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI22x1, OAI22x1, XOR2x1 and XNOR2x1, and a TIEHIx1 and two TIELOx1 that hold every input. The cells are named ``spare_NN_kind`` (``spare_07_nand``, for example), and each cluster's tie nets ``spare_NN_high``, ``spare_NN_low_0`` and ``spare_NN_low_1``. They are fixed in the DEF, appear in the netlist with open outputs, and carry no timing arc that ends at a port, so the views and the chip see no change from them.
+
+A metal-only change is made as a patch on a revision's routed database. It cuts a spare input from its tie net, joins the spare's pins to the nets that the change needs, clears the dont-touch marks that the timing ECO leaves on any clock net and clocked cell that it joins, and routes only those nets again, with every other wire held. A spare flop joins a clock at the nearest leaf buffer. Each patched revision then has a sign-off configuration of its own whose frozen start is its released database, with the base layers, ports, pins and outline kept. The rehearsal of such a change on the ECO revision, a spare flop on a ``ring_clk`` leaf and a spare buffer in a register's data input, routed with no violation and kept every base layer (release 1.2 record).
 
 Supply
 ------
@@ -260,21 +267,21 @@ The static drop analysis rests on the chip's bumps as below, and the chip must p
      - ``VDD``
      - ``VSS``
    * - base, bumps as 12 um pads (sign-off)
-     - 1.50% (10.5 mV)
-     - 1.55% (10.9 mV)
+     - 1.41% (9.9 mV)
+     - 1.35% (9.5 mV)
    * - base, one point per bump, on the strap nearest its centre
-     - 2.06% (14.4 mV)
-     - 2.10% (14.7 mV)
+     - 1.74% (12.1 mV)
+     - 1.98% (13.8 mV)
    * - ECO, bumps as 12 um pads (sign-off)
-     - 2.18% (15.3 mV)
-     - 1.55% (10.9 mV)
+     - 2.25% (15.8 mV)
+     - 1.35% (9.5 mV)
 
-The limit is 3% per rail, the block's own share, and it holds with a single contact point per bump. Drop in the bumps, the package and the chip's own grid comes on top and is the chip's share. On the ECO the largest ``VDD`` drop is at an output buffer in the bottom row (``output2089``), 13 um south of the first bump row, where the ECO placed the buffers of the south pins.
+The limit is 3% per rail, the block's own share, and it holds with a single contact point per bump. Drop in the bumps, the package and the chip's own grid comes on top and is the chip's share. On the ECO the largest ``VDD`` drop is at an output buffer in the bottom row (``output2090``), 13 um south of the first bump row, where the ECO placed the buffers of the south pins.
 
 SRAM figures
 ------------
 
-The 16 register files have a typical-only timing view and their own Liberty power. Every timing figure on a path through them carries a 10% derate on that view. Gated, each draws about 2.36 mW in the workload by its Liberty, and the power and drop figures add 0.65 mW to each, so they stand for the 3 mW per SRAM that the drop limit assumes. The workload power by Liberty is 76.6 mW on the base and 77.5 mW on the ECO, 10.4 mW below the sign-off figures of 87.0 and 87.9 mW. All of these are estimates.
+The 16 register files have a typical-only timing view and their own Liberty power. Every timing figure on a path through them carries a 10% derate on that view. Gated, each draws about 2.36 mW in the workload by its Liberty, and the power and drop figures add 0.65 mW to each, so they stand for the 3 mW per SRAM that the drop limit assumes. The workload power by Liberty is 75.8 mW on the base and 76.7 mW on the ECO, 10.4 mW below the sign-off figures of 86.2 and 87.1 mW. All of these are estimates.
 
 The ECO
 -------

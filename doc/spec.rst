@@ -255,7 +255,7 @@ A ring reset alone clears the ring node, its scratch register and the shadow. Wh
 Test
 ----
 
-Every flip-flop except the cleared stages of the two reset synchronizers is scanned in eight chains, seven on ``line_clk`` and one on ``ring_clk``, of scan flip-flops with an inverting output, stitched by placement. ``test_mode`` holds both reset synchronizers transparent, so the reset pins control the reset directly, past the cleared stages and the two plain flip-flops. Clock gates pass the clock while ``scan_en`` is high. In shift mode both clocks run at 10 ns.
+Every flip-flop except the cleared stages of the two reset synchronizers and the spare cells is scanned in eight chains, seven on ``line_clk`` and one on ``ring_clk``, of scan flip-flops with an inverting output, stitched by placement. ``test_mode`` holds both reset synchronizers transparent, so the reset pins control the reset directly, past the cleared stages and the two plain flip-flops. Clock gates pass the clock while ``scan_en`` is high. In shift mode both clocks run at 10 ns.
 
 Floorplan
 ---------
@@ -284,11 +284,36 @@ The block is a flat rectangle of 184.0 by 132.3 um (1.39 to 1, long east to west
      - x 118 to 183 um, full height
      - ``gearbox``, then ``transcoder`` and ``lane_distributor`` in columns side by side, with the output flip-flops by the east pins and toward the south-east
 
-The die size is derived from the standard-cell area of the synthesized netlist. The first outline, 179.4 by 128.8 um, was sized from the trial synthesis (6,935 um2 at ``CANDIDATES`` = 32). The marker queue of finding R15 of the design review then added 1,059 flip-flops, for 7,510 um2, and the netlist cells took 51.3% of that outline's free rows. The outline was therefore derived again from this netlist, at the specified utilization of 48%. The macros take 4,494 um2, and each has a halo of 1.0 um east and west and 1.62 um north and south. Pairs of macros share a 5.8 um pin channel, and the backs of neighbouring pairs stand 0.1 um apart to keep the spacing between the macros' obstructions on M1 to M3, which reach their edges. The outline gives 18,203 um2 of free rows, in which the netlist cells with scan flip-flops take 47.9%, and 49.9% once the ``scan_en`` tree and repair are added. The 32 SRAM clock gates of release 1.1 and the layout that follows from them give 48.0% and 50.1%. Of the growth, 4.5 um goes to the width and 3.5 um to the height, to keep the 1.39 to 1 ratio. This leaves about 61 um between the macro rows, wide enough for the merge of the four read buses, and 65 um for the east region. Any horizontal cut through the gearbox is crossed by about 1,000 long wires, which need about half of the region's vertical M3, M5 and M7 tracks.
+The die size is derived from the standard-cell area of the synthesized netlist. The first outline, 179.4 by 128.8 um, was sized from the trial synthesis (6,935 um2 at ``CANDIDATES`` = 32). The marker queue of finding R15 of the design review then added 1,059 flip-flops, for 7,510 um2, and the netlist cells took 51.3% of that outline's free rows. The outline was therefore derived again from this netlist, at the specified utilization of 48%. The macros take 4,494 um2, and each has a halo of 1.0 um east and west and 1.62 um north and south. Pairs of macros share a 5.8 um pin channel, and the backs of neighbouring pairs stand 0.1 um apart to keep the spacing between the macros' obstructions on M1 to M3, which reach their edges. The outline gives 18,203 um2 of free rows, in which the netlist cells with scan flip-flops take 47.9%, and 49.9% once the ``scan_en`` tree and repair are added. The 32 SRAM clock gates of release 1.1 and the layout that follows from them give 48.0% and 50.1%, and the spare cells of release 1.2 48.9% and 50.9%. Of the growth, 4.5 um goes to the width and 3.5 um to the height, to keep the 1.39 to 1 ratio. This leaves about 61 um between the macro rows, wide enough for the merge of the four read buses, and 65 um for the east region. Any horizontal cut through the gearbox is crossed by about 1,000 long wires, which need about half of the region's vertical M3, M5 and M7 tracks.
 
 Each macro is 8.36 by 33.6 um, with all its pins on M4 along one long side and obstructions up to M4. The macros stand upright, and each facing pair is a mirrored macro (pins on its east side) and an upright one (pins on its west side) across one channel. A pair holds the two depth banks of one 64-bit half of an instance, so the channel carries the half's write data once and holds the read mux that chooses between the banks. M5 to M7 pass over the rows.
 
 Pins are placed by script. The west edge carries ``rx_valid`` and ``rx_data0`` to ``rx_data3`` over its whole length, instance 0 at the north end and bit 127 first in each instance. The east edge carries the ``pcs_*`` bus over its middle two thirds, slot 0 at the north end, each slot with its valid, marker flag, lane number and block bits together. The north edge carries the ring, clocks, resets and test control in its middle, and the scan pins spread along it. Signals use M1 to M7.
+
+Spare cells
+-----------
+
+Spare cells allow a later change of metal and vias only, without new base layers. They are not in the RTL, since synthesis would remove cells that drive nothing. The flow places them after the macros, halos and tap cells and before global placement, as fixed cells named ``spare_*``, so the logic is placed around them, and no later step moves, sizes, buffers or removes them. Each cluster holds 20 cells in three rows of at most 3.9 um, with one free site between neighbours for pin access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - cells (instance name ``spare_NN_`` and kind)
+   * - 1
+     - ``dff_0``, ``dff_1`` (DFFHQNx1), ``dff_set_reset`` (DFFASRHQNx1, asynchronous set and reset), ``tie_high`` (TIEHIx1)
+   * - 2
+     - ``scan_dff`` (SDFHx1), ``clock_gate`` (ICGx1), ``inv_0`` (INVx1), ``inv_1`` (INVx2), ``buf_0`` (BUFx2), ``buf_1`` (BUFx4f), ``tie_low_0`` (TIELOx1)
+   * - 3
+     - ``nand`` (NAND2x1), ``nor`` (NOR2x1), ``and`` (AND2x2), ``or`` (OR2x2), ``aoi`` (AOI22x1), ``oai`` (OAI22x1), ``xor`` (XOR2x1), ``xnor`` (XNOR2x1), ``tie_low_1`` (TIELOx1)
+
+All cells are LVT. Every input is tied within its cluster: ``SETN`` and ``RESETN`` of the set-reset flop to ``spare_NN_high``, the other inputs of rows 1 and 2 to ``spare_NN_low_0`` and those of row 3 to ``spare_NN_low_1``, at most 20 inputs on a tie cell. Clock pins are tied low, so no spare is a sink of either clock tree, and every output is open. The spares are in no scan chain. They draw leakage only, and no output or register of the design can see them.
+
+The clusters stand on a grid of 20 um east to west and 18 um north to south over the standard-cell area, whose rows are placed so that three fall in the central band. Grid points on a macro row with its halo and pin channels, or within 8 um of the middle of the central band where the clock root stands, are left out, which leaves 42 clusters. Six more stand where the first planned change and the outputs lie: two by the ring node's status logic and its line reset synchronizer, one at the place of the line reset synchronizer in release 1.1, one below the macro pin channel that holds the ring reset synchronizer, one by the east output register bank and one south-east of it, for the ECO's output nets. The 48 clusters hold 960 cells, about 1.6% of the placed cells, and add 0.9 point of utilization (to 48.9% of the free rows for the netlist cells).
+
+A change joins a spare by cutting its input from the tie net and connecting it, and its output, to the nets that the change needs, on metal and vias alone. A spare flop joins a clock at the nearest leaf buffer of that clock. The timing ECO leaves dont-touch marks on every clock net and clocked cell, so a change clears them on the nets and cells that it joins.
+
+The first planned use corrects the line reset that can pass between two samples of the ring node's synchronizer. The line reset sets the spare set-reset flop of the cluster by the ring node's status logic asynchronously (``SETN`` on the inverted line reset), and that flop, clocked by ``ring_clk``, feeds the existing two-flop synchronizer in place of the line reset. It is cleared at the first ``ring_clk`` edge at which the synchronizer output is high, and during a ring reset. Every user of the synchronized bit (``STATUS`` bits 0 and 1, the snapshot copy and the snapshot age) then sees a line reset of any length for at least three ``ring_clk`` cycles, and bit 1 stays set until the first snapshot after the reset, as for a long reset. The change takes one flop, a NAND2 and a NOR2, all in the ring domain, and moves one input of the gate in front of the synchronizer. The line domain gains nothing, and the crossing keeps its two-flop synchronizer.
 
 Clocking
 --------
@@ -297,7 +322,7 @@ Clocking
 
 Each SRAM clock pin has a gate of its own (32 gates), because the macro's Liberty charges 1.345 pJ on every edge of ``wclk`` and of ``rclk`` whatever its enables. The write gate of a macro is enabled by the registered write enable of its depth bank and the read gate by the registered read enable, the same registers that drive the macro's ``wen_in`` and ``ren_in``, so the macro is clocked exactly on the edges at which it writes or reads, with the same enables, addresses and data as an ungated macro. The test enable is ``scan_en``. A macro clock pin is a 25 fF load, which the gate of the data registers (ICGx1) would drive with about 300 ps of slew at SS, against the macro's 227 ps limit and the 60 ps that sign-off allows at typical, so the macro gates are ICGx5p33DC.
 
-The SRAM inputs need 50 ps of hold at every corner, and their timing view is typical only, with a 10% derate. The macro branch is planned so that the SRAM clock pins, measured through their gates, are reached about 40 ps before the write registers that feed them at FF, which meets most of that hold by skew, with delay buffers for the rest. The clock pins of the 32 macro gates are therefore taken off the balanced tree and hung on a branch of their own: a buffer for each macro row, fed from the tree net that gives the lead, and a buffer by each macro for its two gates, which stand in the pin channel next to the pins that they drive. Balanced as ordinary leaves, the gates would put the macro pins about 108 ps later and fail hold on all 1,280 macro inputs. The read data leaves the macros 218 ps after the clock (240 ps derated), so the earlier macro clock also gives the read registers room.
+The SRAM inputs need 50 ps of hold at every corner, and their timing view is typical only, with a 10% derate. The macro branch is planned so that the SRAM clock pins, measured through their gates, are reached about 40 ps before the write registers that feed them at FF, which meets most of that hold by skew, with delay buffers for the rest. The clock pins of the 32 macro gates are therefore taken off the balanced tree and hung on a branch of their own: a buffer for each macro row, fed from the tree net that gives the lead, and a buffer by each macro for its two gates, which stand in the pin channel next to the pins that they drive. The row buffer stands where the lead comes nearest the aim without falling short of it, by its tap or on the way from there to its row. Balanced as ordinary leaves, the gates would put the macro pins about 108 ps later and fail hold on all 1,280 macro inputs. The read data leaves the macros 218 ps after the clock (240 ps derated), so the earlier macro clock also gives the read registers room.
 
 ``ring_clk`` has a small tree of its own for the 394 flip-flops of the ring node and its reset synchronizer, in the central band near the north pins. The two clocks are asynchronous, and every crossing between them is a listed synchronizer or a qualified transfer with a bounded delay.
 
@@ -316,16 +341,16 @@ The block is planned at 80 mW in the workload, by the cells' and the macros' own
      - 48.2 mW
      - 37.8 mW
    * - clock network
-     - 6.4 mW
-     - 6.4 mW
+     - 5.4 mW
+     - 5.4 mW
    * - other logic
-     - 32.4 mW
-     - 32.4 mW
+     - 32.5 mW
+     - 32.5 mW
    * - total
-     - 87.0 mW
-     - 76.6 mW
+     - 86.2 mW
+     - 75.8 mW
 
-The figures are from the sign-off run of the release 1.1 base. Before the gates, with both clock pins of every SRAM on the free-running ``line_clk``, each SRAM drew 5.9 mW and the workload 133.6 mW. At 0.7 V the drop case takes 124 mA on each rail, of which the eight SRAMs of a row take 34 mA, 4.3 mA each. The static drop limit is 3% per rail (21 mV), the block's own share of the chip's drop.
+The figures are from the sign-off run of the release 1.2 base. The spare cells draw leakage only. Before the gates, with both clock pins of every SRAM on the free-running ``line_clk``, each SRAM drew 5.9 mW and the workload 133.6 mW. At 0.7 V the drop case takes 123 mA on each rail, of which the eight SRAMs of a row take 34 mA, 4.3 mA each. The static drop limit is 3% per rail (21 mV), the block's own share of the chip's drop.
 
 .. list-table:: Supply grid
    :header-rows: 1
@@ -352,6 +377,6 @@ The M5 straps cross every M4 supply pin of the macros and rise to each M8 strap 
 
 The M7 risers join the rails to M8 through stacks on the signal tracks. With an M8 strap of each rail every 6 um, the busiest riser carried 0.29 mA with the bumps fed as pads (0.53 mA fed at one point per bump) at the ungated SRAM power, which drops at most about 2 mV on the 3 um to the strap, so the risers keep their 0.16 um and the east region its M7 tracks. The rails in a pin channel are cut off by the macros on both sides, so the grid generator adds a riser of each rail there.
 
-The analysis feeds each rail at the chip's supply bumps, 50 um apart on each rail. VDD bumps stand at x = 25, 75, 125 and 175 um and VSS bumps at x = 0, 50, 100 and 150 um, alternating 25 um apart along rows at y = 14.4, 64.4 and 114.4 um. Each bump is a 12 um square pad, under half the bump pitch, and feeds every M9 strap of its rail that lies wholly under it (one or two), in squares of the strap width. The VSS bumps on the west edge are shared with the neighbouring block. These positions are a requirement on the chip. Fed so, the routed base drops 1.50% (VDD) and 1.55% (VSS). Fed at one point per bump, on the strap nearest the bump's centre, it drops 2.06% and 2.10%, so the limit holds without any pad size being required of the chip.
+The analysis feeds each rail at the chip's supply bumps, 50 um apart on each rail. VDD bumps stand at x = 25, 75, 125 and 175 um and VSS bumps at x = 0, 50, 100 and 150 um, alternating 25 um apart along rows at y = 14.4, 64.4 and 114.4 um. Each bump is a 12 um square pad, under half the bump pitch, and feeds every M9 strap of its rail that lies wholly under it (one or two), in squares of the strap width. The VSS bumps on the west edge are shared with the neighbouring block. These positions are a requirement on the chip. Fed so, the routed base of release 1.2 drops 1.41% (VDD) and 1.35% (VSS). Fed at one point per bump, on the strap nearest the bump's centre, it drops 1.74% and 1.98%, so the limit holds without any pad size being required of the chip.
 
-With the SRAM clocks gated, the largest drop is no longer at the north ends of the pin channels. Fed at one point per bump it lies at the row buffers of the macro clock branch, by the clock root in the middle of the die (VDD), and at a clock buffer of the deskew unit by the north-west macro (VSS). Before the gates, when each SRAM drew 5.9 mW, the north ends of the north row's pin channels read 2.84% and 3.19%, because a bump's whole current entered a single strap there.
+With the SRAM clocks gated, the largest drop is no longer at the north ends of the pin channels. Fed at one point per bump it lies at a hold buffer on the west edge, about 24 um west of the nearest VDD bump (VDD), and at a clock buffer of instance 0's frame lock by the north-west macro (VSS). Before the gates, when each SRAM drew 5.9 mW, the north ends of the north row's pin channels read 2.84% and 3.19%, because a bump's whole current entered a single strap there.
