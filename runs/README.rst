@@ -179,5 +179,68 @@ Each row is one run of the flow that decided something. Placement runs use ideal
      - n/a
      - 0 router, 0 DRC
      - 9,497
+   * - :doc:`release_1_2`, spare cells, first layout (north macro row on the root's output, leads -0.4 to 8.8 ps at FF)
+     - 3e87f0c
+     - GDS, flow only
+     - +123.3 (flow, routed)
+     - 0
+     - +4.3 (flow, FF)
+     - 0
+     - not judged
+     - n/a
+   * - :doc:`release_1_2`, base with the macro clock tap search, partial run
+     - b3335f4
+     - GDS; ``slack`` and ``electrical``
+     - +150.8 (SS, routed)
+     - 0
+     - +4.6 func and shift (FF)
+     - 0
+     - n/a
+     - 9,555
+   * - :doc:`release_1_2`, rehearsal of a metal-only change on the ECO, ``frozen``, ``routing`` and ``drc``
+     - f49907d (ECO database of 830c041)
+     - GDS; base layers, ports, pins and outline unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 router, 0 DRC
+     - 9,561
+   * - :doc:`release_1_2`, base, ``make -k signoff`` from a clean checkout
+     - 830c041
+     - GDS, whole sign-off run with lock, SIGNOFF PASS
+     - +150.8 (SS, routed)
+     - 0
+     - +4.6 func, +10.2 shift removal (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,555
+   * - :doc:`release_1_2`, ECO on that base
+     - 830c041
+     - GDS, whole sign-off run with lock, SIGNOFF PASS
+     - +86.9 (SS, routed)
+     - 0
+     - +4.6 func_eco, +10.2 shift removal (FF)
+     - n/a
+     - 0 router, 0 DRC
+     - 9,561
+   * - :doc:`release_1_2`, base, ``--release`` on the clean-checkout database
+     - 2492351 (database of 830c041)
+     - release run, SIGNOFF PASS
+     - +150.8 (SS, routed)
+     - 0
+     - +4.6 func, +10.2 shift removal (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,555
+   * - :doc:`release_1_2`, ECO, ``--release`` on the clean-checkout database
+     - 2492351 (database of 830c041)
+     - release run, SIGNOFF PASS
+     - +86.9 (SS, routed)
+     - 0
+     - +4.6 func_eco, +10.2 shift removal (FF)
+     - n/a
+     - 0 router, 0 DRC
+     - 9,561
 
-``signoff.csv`` beside this table holds the figures of the latest clean-checkout run's two sign-off runs (release 1.1, commit 9ecc6bb), written by ``signoff run --record``. Later runs are compared with it.
+``signoff.csv`` beside this table holds the figures of the latest clean-checkout run's two sign-off runs (release 1.2, commit 830c041), written by ``signoff run --record``. Later runs are compared with it.
