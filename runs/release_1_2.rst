@@ -54,7 +54,7 @@ Placement put the logic around the clusters with 60.3 ps of worst slack at globa
      - 30.8, 22.6, 18.1, 36.9 um
    * - ``deskew``
      - 1,324
-     - 52.0 um (``out_word[3]``, in the west strip between two clusters)
+     - 52.0 um (``out_word[3]``)
    * - ``overhead_gmp``
      - 1,233
      - 35.9 um
@@ -104,7 +104,7 @@ The scan flush passed through all eight chains of both revisions, and ``make sca
 The macro clock branch
 ----------------------
 
-The first layout with spares hung the north macro row on the root buffer's output net, and the report gave leads of -0.4 to 8.8 ps at FF on that row, against the 40 ps aimed at, which would have failed the macros' input hold. With the clusters in, the register tree's root stood 18 um further east (107.4, 58.3 um), and the stepwise tap search, which moves the row buffer to the nearest pin of each tap that it tries, stopped on the root's output net with the north macros 40 ps late. ``flow/macro_clocks.tcl`` now tries every tap early enough, with the row buffer at its nearest pin and at a quarter, a half and three quarters of the way toward the row, inside the band between the rows, and keeps the place whose macros arrive nearest the target without passing it. Both rows then hang on the clock port's net, the north row buffer 2 um below its row. By the placement estimate its loads now see 49 ps of slew at SS, where release 1.1's, fed from the root 70 um away, saw about 115 ps.
+The first layout with spares hung the north macro row on the root buffer's output net, and the report gave leads of -0.4 to 8.8 ps at FF on that row, against the 40 ps aimed at, which would have failed the macros' input hold. With the clusters in, the register tree's root stood 18 um further east (107.4, 58.3 um), and the stepwise tap search, which moves the row buffer to the nearest pin of each tap that it tries, stopped on the root's output net with the north macros 40 ps late. ``flow/macro_clocks.tcl`` now tries every tap early enough, with the row buffer at its nearest pin and at a quarter, a half and three quarters of the way toward the row, inside the band between the rows, and keeps the place whose macros arrive nearest the target without passing it. Both rows then hang on the clock port's net, the north row buffer about 4 um below its row. By the placement estimate its loads now see 49 ps of slew at SS, where release 1.1's, fed from the root 70 um away, saw about 115 ps.
 
 ::
 
@@ -152,7 +152,7 @@ Macro clock pins after routing
      - 21.7 to 24.7 ps
      - 45.9 to 49.2 ps
 
-The ECO's figures are within 0.1 ps of its base's in both releases. Routing moved the leads by -5 to +1.5 ps from the tree stage's estimate and raised the slews by up to 3 ps.
+The ECO's figures are within 0.3 ps of its base's in both releases. Routing moved the leads by -5 to +1.5 ps from the tree stage's estimate and raised the slews by up to 3 ps.
 
 Hold buffers
 ------------
@@ -214,7 +214,7 @@ The release 1.1 record states that no delay buffer was needed at any macro input
 Rehearsal of a metal-only change
 --------------------------------
 
-``make spare-rehearsal`` copies the routed ECO, joins ``spare_43_dff_0``'s clock pin to the nearest ``ring_clk`` leaf net (``clknet_leaf_9_ring_clk``, its buffer 9.6 um away) and puts ``spare_43_buf_0`` in series with the data input of the nearest ring node register (``u_ring_node.snapshot[48]``, a new net from the buffer to its D pin). It clears the dont-touch marks on that leaf net, flop, register and the two tie nets only, destroys the wires of the five nets that it touched, routes them again with every other net held as it stands, and writes the GDS by the flow's last stage. The router ended with no violation and no antenna fault. A throwaway configuration, written into the rehearsal's own folder, keeps the base layers, ports, pins and outline against the ECO's database, and ``signoff run --only frozen,routing,drc`` judged it:
+``make spare-rehearsal`` copies the routed ECO, joins ``spare_43_dff_0``'s clock pin to the nearest ``ring_clk`` leaf net (``clknet_leaf_9_ring_clk``, its buffer 9.6 um away) and puts ``spare_43_buf_0`` in series with the data input of the nearest ring node register (``u_ring_node.snapshot[48]``, a new net from the buffer to its D pin). It clears the dont-touch marks on that leaf net, flop, buffer, register, data net and tie net only, destroys the wires of the four nets that it touched, routes them again with every other net held as it stands, and writes the GDS by the flow's last stage. The router ended with no violation and no antenna fault. A throwaway configuration, written into the rehearsal's own folder, keeps the base layers, ports, pins and outline against the ECO's database, and ``signoff run --only frozen,routing,drc`` judged it:
 
 ::
 
