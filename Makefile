@@ -16,6 +16,27 @@ include tools/synth.mk
 # top-level timing ECO on the routed base
 -include tools/eco.mk
 
+# Release 1.3 of the ECO revision: its RTL, bench and constraint changes are
+# patches, applied here to a copy of the frozen sources.
+STATUS_DIR := build/status
+STATUS_SRC := $(STATUS_DIR)/src
+STATUS_PATCHES := $(addprefix eco/status/,rtl.patch snapshot_assertion.patch constraints.patch)
+STATUS_SOURCES := design.json eco/status/design_json.py $(STATUS_PATCHES) \
+  $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv constraints/*.sdc)
+
+.PHONY: status-src
+status-src: $(STATUS_DIR)/design.json
+$(STATUS_DIR)/design.json: $(STATUS_SOURCES)
+	rm -rf $(STATUS_SRC)
+	mkdir -p $(STATUS_SRC)
+	cp -r rtl tb model constraints $(STATUS_SRC)/
+	for patch in $(STATUS_PATCHES); do patch -s -d $(STATUS_SRC) -p1 < $$patch || exit 1; done
+	python3 eco/status/design_json.py design.json $(STATUS_SRC) > $@
+
+# synthesis of the patched RTL, the metal-only change and its checks
+-include tools/status.mk
+-include tools/status_checks.mk
+
 # sign-off
 EARLY_INPUT ?= build/synth/demapper.v
 
@@ -29,11 +50,12 @@ bench:
 # renews runs/signoff.csv, and SIGNOFF_THREADS sets the command's cores
 # without changing the threads of synthesis.
 ECO_CONFIG ?= signoff/demapper_eco.toml
+STATUS_CONFIG ?= signoff/demapper_status.toml
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-base signoff-eco signoff-scripts
-signoff: signoff-base signoff-eco signoff-scripts
+.PHONY: signoff-base signoff-eco signoff-status signoff-scripts
+signoff: signoff-base signoff-eco signoff-status signoff-scripts
 
 # one whole sign-off run at a time, and a failed base does not stop the ECO
 .NOTPARALLEL: signoff
@@ -44,7 +66,10 @@ signoff-base: layout
 signoff-eco: eco
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-signoff-scripts: layout eco
+signoff-status: status status-synth
+	signoff run $(STATUS_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+signoff-scripts: layout eco status
 	$(MAKE) xsim XSIM_ARGS=+test=line_reset
 	$(MAKE) xsim-cases
 	$(MAKE) scan-flush scan-flush-cases port-registers
@@ -55,6 +80,9 @@ signoff-scripts: layout eco
 	$(MAKE) spare-reach SPARE_REACH_DEF=build/eco/final/demapper.def
 	$(MAKE) macro-clock-pins eco-macro-clock-pins hold-buffers
 	$(MAKE) views check-views-edge-cases
+	$(MAKE) status-xsim status-scan-flush status-port-registers status-eco-check status-paths
+	$(MAKE) status-check-floorplan status-check-reset-fanout status-check-constraints status-check-cases
+	$(MAKE) views-status
 
 # Static drop of the routed base with each bump fed at one point on its
 # nearest strap instead of over a 12 um pad, for comparison with the pad
