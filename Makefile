@@ -20,7 +20,7 @@ include tools/synth.mk
 # patches, applied here to a copy of the frozen sources.
 STATUS_DIR := build/status
 STATUS_SRC := $(STATUS_DIR)/src
-STATUS_PATCHES := $(addprefix eco/status/,rtl.patch snapshot_assertion.patch constraints.patch)
+STATUS_PATCHES := $(addprefix eco/status/,rtl.patch snapshot_assertion.patch constraints.patch tb.patch)
 STATUS_SOURCES := design.json eco/status/design_json.py $(STATUS_PATCHES) \
   $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv constraints/*.sdc)
 
