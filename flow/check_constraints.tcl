@@ -14,6 +14,8 @@ if {[info exists ::env(SDC_FILE)] && [file exists $::env(SDC_FILE)]} {
 # Spare cells have their clock pins tied low, so the check lists them as
 # unclocked registers and unconstrained end points. Those items are counted
 # apart, and any other item, or a warning without items, stops the run.
+# Cells listed in SPARES_IN_USE are design cells, so their items count as gaps.
+source [file join [file dirname [info script]] spare_cells.tcl]
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set messages [utl::teeStringEnd]
@@ -29,7 +31,7 @@ foreach line [split $messages \n] {
     set items 0
   } elseif {$warning ne "" && [regexp {^\s+(\S+)$} $line -> item]} {
     incr items
-    if {[string match spare_* $item]} {
+    if {[spare::spare_name [regsub {/[^/]*$} $item {}]]} {
       incr spare_items
     } else {
       incr gaps
@@ -43,7 +45,6 @@ if {$gaps > 0} {
   utl::error FLW 832 "constraints: $gaps check_setup items or warnings outside the spare cells"
 }
 
-source [file join [file dirname [info script]] spare_cells.tcl]
 lassign [spare::audit [ord::get_db_block]] spare_count spare_faults spare_line
 if {[llength $spare_faults] > 0} {
   utl::error FLW 834 "constraints: $spare_line"

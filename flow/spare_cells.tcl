@@ -11,8 +11,60 @@ namespace eval spare {
   # input goes low, clock pins included, so no spare is a clock sink.
   variable high_pins {SETN RESETN}
 
+  # Cells of SPARES_IN_USE (lines of cell and role) are design cells. The
+  # list is read once, and a line or cell that cannot be read is a fault of
+  # the audit, so a check with a broken list fails.
+  proc in_use {} {
+    variable listed
+    variable list_faults
+    if {[info exists listed]} {
+      return $listed
+    }
+    set listed [dict create]
+    set list_faults {}
+    if {![info exists ::env(SPARES_IN_USE)] || $::env(SPARES_IN_USE) eq ""} {
+      return $listed
+    }
+    set path $::env(SPARES_IN_USE)
+    if {[catch {open $path} file]} {
+      lappend list_faults "list $path cannot be read"
+      return $listed
+    }
+    set number 0
+    foreach line [split [read $file] \n] {
+      incr number
+      set line [regsub {#.*$} $line {}]
+      if {[string trim $line] eq ""} {
+        continue
+      }
+      if {[catch {llength $line} words] || $words != 2} {
+        lappend list_faults "list line $number is not a cell and a role"
+        continue
+      }
+      lassign $line name role
+      if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+        lappend list_faults "listed $name is not in the design"
+      }
+      dict set listed $name $role
+    }
+    close $file
+    if {[dict size $listed] == 0} {
+      lappend list_faults "list $path names no cell"
+    }
+    return $listed
+  }
+
+  proc role {name} {
+    set listed [in_use]
+    return [expr {[dict exists $listed $name] ? [dict get $listed $name] : ""}]
+  }
+
+  proc spare_name {name} {
+    return [expr {[string match spare_* $name] && ![dict exists [in_use] $name]}]
+  }
+
   proc is_spare {inst} {
-    return [string match spare_* [$inst getName]]
+    return [spare_name [$inst getName]]
   }
 
   proc is_tie {master} {
@@ -26,9 +78,12 @@ namespace eval spare {
   # Count by kind, and every fault: an input that is open or not driven by a
   # spare tie cell, an output net on a spare that is not a tie cell, a tie
   # net that reaches a cell other than a spare, or a spare that can move.
+  # A listed tie cell may drive spare inputs and design cells alike.
   proc audit {block} {
+    variable list_faults
+    set listed [in_use]
     set kinds [dict create]
-    set faults {}
+    set faults $list_faults
     set count 0
     set clusters [dict create]
     foreach inst [$block getInsts] {
@@ -62,7 +117,7 @@ namespace eval spare {
               set driver [$other getInst]
             }
           }
-          if {$driver eq "NULL" || ![is_spare $driver] || ![is_tie [$driver getMaster]]} {
+          if {$driver eq "NULL" || ![string match spare_* [$driver getName]] || ![is_tie [$driver getMaster]]} {
             lappend faults "$pin is on [$net getName], not a spare tie net"
           }
         } elseif {[is_tie $master]} {
@@ -82,8 +137,11 @@ namespace eval spare {
         }
       }
     }
-    set listed [join [lmap kind [lsort [dict keys $kinds]] {format "%s %d" $kind [dict get $kinds $kind]}] ", "]
-    set line "spares: $count cells in [dict size $clusters] clusters ($listed)"
+    set counts [join [lmap kind [lsort [dict keys $kinds]] {format "%s %d" $kind [dict get $kinds $kind]}] ", "]
+    set line "spares: $count cells in [dict size $clusters] clusters ($counts)"
+    if {[dict size $listed] > 0} {
+      append line ", [dict size $listed] listed in use"
+    }
     if {[llength $faults] == 0} {
       append line "; every input on a spare tie cell, no output net, all fixed"
     } else {

@@ -269,16 +269,20 @@ foreach net {VDD VSS} {
   }
 }
 set high 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-        incr high
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+      incr high
     }
   }
 }
@@ -391,25 +395,34 @@ source [file join [file dirname [info script]] .. flow spare_cells.tcl]
 lassign [spare::audit $block] spare_count spare_faults spare_line
 result spares [expr {$spare_count > 0 && [llength $spare_faults] == 0}] $spare_line
 
+# A listed catch flop is out of the chains by design. Any other listed flop
+# must be a scan flop like the rest of the design.
 set scan_flops 0
 set plain_flops 0
 set wrong_enable 0
+set catches {}
 foreach cell $cells {
   set master [[$cell getMaster] getName]
   if {[spare::is_spare $cell]} {
     continue
   }
+  set role [spare::role [$cell getName]]
   if {[string match SDFH* $master]} {
     incr scan_flops
     if {[source_of [$cell findITerm SE]] ne "scan_en"} {
       incr wrong_enable
     }
-  } elseif {[string match DFFHQN* $master]} {
+  } elseif {$role eq "catch" && [regexp {^DFF} $master]} {
+    lappend catches [$cell getName]
+  } elseif {[string match DFFHQN* $master] || ($role ne "" && [regexp {^DFF} $master])} {
     incr plain_flops
   }
 }
-result scan_swap [expr {$plain_flops == 0 && $wrong_enable == 0}] \
-  "$scan_flops scan flops, $plain_flops plain ones left, $wrong_enable scan enables off scan_en"
+set detail "$scan_flops scan flops, $plain_flops plain ones left, $wrong_enable scan enables off scan_en"
+if {[llength $catches] > 0} {
+  append detail ", listed non-scan catch [join $catches {, }]"
+}
+result scan_swap [expr {$plain_flops == 0 && $wrong_enable == 0}] $detail
 
 set chained 0
 set wire 0

@@ -99,9 +99,10 @@ if {![info exists ::env(CHECK_NETLIST)]} {
 }
 
 # cleared stages and the two plain flip-flops behind them
+# A listed catch is judged on its own below, not as a cleared stage.
 set stages {}
 foreach inst [$block getInsts] {
-  if {[cleared [$inst getMaster]] && ![spare::is_spare $inst]} {
+  if {[cleared [$inst getMaster]] && ![spare::is_spare $inst] && [spare::role [$inst getName]] ne "catch"} {
     lappend stages $inst
   }
 }
@@ -133,6 +134,169 @@ foreach flop $first_plain {
   set ok [expr {[llength $faults] == 0 && [llength $flops] > 0 && $cleared_loads == 0}]
   result "loads/[$flop getName]" $ok \
     "[llength $flops] flip-flop data loads; other loads: [expr {[llength $faults] ? [join $faults ", "] : "none"}]"
+}
+
+# line reset catch
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# nets after buffers and inverters, each with 1 where it is inverted
+proc polarities {net} {
+  set tree [dict create]
+  set queue [list $net 0]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net parity]
+    if {[dict exists $tree [$net getName]]} {
+      continue
+    }
+    dict set tree [$net getName] $parity
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [passes_through [$load getMaster]]} {
+        set inverting [regexp {^INV} [[$load getMaster] getName]]
+        foreach next [outputs $load] {
+          lappend queue $next [expr {$parity ^ $inverting}]
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+# input pins reached from a net through buffers and inverters, and ports
+proc pin_loads {net} {
+  set pins {}
+  foreach name [dict keys [polarities $net]] {
+    set next [[ord::get_db_block] findNet $name]
+    foreach iterm [$next getITerms] {
+      if {[$iterm isInputSignal] && ![passes_through [[$iterm getInst] getMaster]]} {
+        lappend pins $iterm
+      }
+    }
+    foreach bterm [$next getBTerms] {
+      lappend pins $bterm
+    }
+  }
+  return $pins
+}
+
+proc pin_name {pin} {
+  if {[string match *dbBTerm* $pin]} {
+    return "port [$pin getName]"
+  }
+  return "[plain_name [$pin getInst]]/[[$pin getMTerm] getName]"
+}
+
+set catches {}
+dict for {name role} [spare::in_use] {
+  set inst [$block findInst $name]
+  if {$role ne "catch"} {
+    continue
+  }
+  if {$inst eq "NULL" || ![has_pin [$inst getMaster] {^SETN$}] || ![sequential [$inst getMaster]]} {
+    result "catch/$name" 0 "listed as catch, but no flip-flop with a set pin"
+  } else {
+    lappend catches $inst
+  }
+}
+
+set line_reset [dict create]
+if {[llength $catches] > 0} {
+  foreach inst [$block getInsts] {
+    if {[plain_name $inst] eq "u_line_reset.u_bypass" && [llength [outputs $inst]] == 1} {
+      set line_reset [polarities [lindex [outputs $inst] 0]]
+    }
+  }
+  result line_reset [expr {[dict size $line_reset] > 0}] \
+    "[dict size $line_reset] nets from u_line_reset.u_bypass through buffers and inverters"
+}
+
+foreach catch $catches {
+  set name [plain_name $catch]
+
+  # The set pin is active low, so it must take the inverted line reset.
+  set set_net [[$catch findITerm SETN] getNet]
+  if {$set_net eq "NULL"} {
+    result "catch_set/$name" 0 "SETN is open"
+  } elseif {![dict exists $line_reset [$set_net getName]]} {
+    result "catch_set/$name" 0 "SETN on [$set_net getName], which is not the line reset"
+  } else {
+    set inverted [dict get $line_reset [$set_net getName]]
+    result "catch_set/$name" $inverted \
+      "SETN on [$set_net getName], the line reset [expr {$inverted ? "inverted" : "uninverted"}]"
+  }
+
+  set reset_net [[$catch findITerm RESETN] getNet]
+  set tie "nothing"
+  set held 0
+  if {$reset_net ne "NULL" && [driver $reset_net] ne "NULL"} {
+    set tie [[driver $reset_net] getInst]
+    set held [string match TIEHI* [[$tie getMaster] getName]]
+    set tie "[plain_name $tie] ([[$tie getMaster] getName])"
+  }
+  result "catch_reset/$name" $held "RESETN driven by $tie"
+
+  set data_net [[$catch findITerm D] getNet]
+  set source "nothing"
+  set next_role ""
+  if {$data_net ne "NULL" && [driver $data_net] ne "NULL"} {
+    set next_cell [[driver $data_net] getInst]
+    set next_role [spare::role [$next_cell getName]]
+    set source "[plain_name $next_cell], [expr {$next_role eq "" ? "not listed" : "listed as $next_role"}]"
+  }
+  result "catch_next/$name" [expr {$next_role eq "next"}] "D from $source"
+
+  # QN may reach the synchronizer through one gate, besides the next-state gates.
+  set own {}
+  set gates {}
+  set faults {}
+  set output [[$catch findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    lappend faults "QN open"
+  } else {
+    foreach pin [pin_loads $output] {
+      if {[string match *dbBTerm* $pin]} {
+        lappend faults [pin_name $pin]
+        continue
+      }
+      set load [$pin getInst]
+      if {[spare::role [$load getName]] in {next clear}} {
+        lappend own [pin_name $pin]
+      } elseif {![sequential [$load getMaster]]} {
+        lappend gates $load
+      } else {
+        lappend faults [pin_name $pin]
+      }
+    }
+  }
+  set gates [lsort -unique $gates]
+  set path ""
+  if {[llength $gates] != 1} {
+    lappend faults "[llength $gates] gates ([join [lmap gate $gates {plain_name $gate}] ", "])"
+  } else {
+    set gate [lindex $gates 0]
+    set ends [concat {*}[lmap net [outputs $gate] {pin_loads $net}]]
+    set ends [lmap pin $ends {pin_name $pin}]
+    if {[llength $ends] == 1 && [string match u_ring_node.u_line_reset_sync.meta*/D [lindex $ends 0]]} {
+      set path "through [plain_name $gate] to [lindex $ends 0]"
+    } else {
+      lappend faults "[plain_name $gate] drives [expr {[llength $ends] ? [join $ends ", "] : "nothing"}]"
+    }
+  }
+  set detail [expr {$path ne "" ? "QN $path" : "QN to no synchronizer"}]
+  append detail "; next-state gates [expr {[llength $own] ? [join $own ", "] : "none"}]"
+  append detail "; other loads: [expr {[llength $faults] ? [join $faults ", "] : "none"}]"
+  result "catch_loads/$name" [expr {[llength $faults] == 0 && [llength $own] > 0}] $detail
 }
 
 if {$failures > 0} {

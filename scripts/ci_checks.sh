@@ -28,6 +28,9 @@ step() {
 # rtl, testbench, coverage and mutants
 step function signoff run $config --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-function
 
+# the patched copy of release 1.3: its design, lock and bench
+step status_function bash -c "make status-src && signoff run signoff/demapper_status.toml --only lock,design,bench -j $jobs --out build/signoff/ci-status"
+
 # four-state simulation: no control output unknown after reset
 step four_state make xsim XSIM_ARGS=+test=line_reset
 

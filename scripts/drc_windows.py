@@ -12,6 +12,9 @@ tap cell. The pitch and the margin are fitted to the lower sides of the
 boxes. A clip belongs to the one window whose grown outline touches all but
 a few of its shapes.
 
+With --nets, the windows that hold any wire or via of the named nets in the
+DEF are listed, each as checked or not.
+
 With --def, every window of the grid is put in one class. A window is macro
 when more than half of its area lies under CLASS BLOCK macros, logic when any
 other cell than filler, decap and tap cells overlaps it, and empty rows
@@ -219,6 +222,44 @@ def read_def(path, masters):
     return design, tuple(round(side / units, 3) for side in die), cells
 
 
+def read_wires(path, names):
+    # boxes of the routed segments and vias of the named nets, in um
+    wanted, boxes, units, found = set(names), [], None, set()
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            if words[:1] == ["NETS"]:
+                break
+        statement = ""
+        for line in handle:
+            if line.startswith("END NETS"):
+                break
+            statement += line
+            if not line.rstrip().endswith(";"):
+                continue
+            entry = re.match(r"\s*-\s+(\S+)", statement)
+            name = entry.group(1).replace("\\", "") if entry else None
+            if name in wanted:
+                found.add(name)
+                for piece in re.split(r"\+\s*ROUTED|\bNEW\b", statement)[1:]:
+                    last, points = None, []
+                    for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece):
+                        x = last[0] if x == "*" else int(x)
+                        y = last[1] if y == "*" else int(y)
+                        last = (x, y)
+                        points.append(last)
+                    for start, end in zip(points, points[1:] or points):
+                        boxes.append(tuple(value / units for value in (min(start[0], end[0]), min(start[1], end[1]),
+                                                                       max(start[0], end[0]), max(start[1], end[1]))))
+            statement = ""
+    missing = wanted - found
+    if units is None or missing:
+        sys.exit(f"fail {path}: no routing of {' '.join(sorted(missing)) or 'any net'}")
+    return boxes
+
+
 def classify(grid, cells):
     macros, logic = db.Region(), set()
     for master, kind, box in cells:
@@ -237,10 +278,14 @@ def classify(grid, cells):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage="drc_windows.py [--def FILE] RUN_FOLDER...")
+    parser = argparse.ArgumentParser(usage="drc_windows.py [--def FILE [--nets 'NET ...']] RUN_FOLDER...")
     parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--nets", default="", help="net names, separated by spaces")
     parser.add_argument("folders", nargs="+")
     args = parser.parse_args()
+    args.nets = args.nets.split()
+    if args.nets and not args.def_file:
+        sys.exit("fail: --nets needs --def")
     if args.def_file:
         design, def_die, cells = read_def(args.def_file, read_lefs())
 
@@ -290,6 +335,15 @@ def main():
             text = " ".join(f"({column},{row})" for column, row in unchecked)
             label = f"unchecked {name}: " if name else "unchecked: "
             print(textwrap.fill(text, 100, initial_indent=label, subsequent_indent="  "))
+
+    # windows that hold the named nets' wires
+    if args.nets:
+        changed = set()
+        for box in read_wires(args.def_file, args.nets):
+            changed.update(grid.under(box[0] - 0.01, box[1] - 0.01, box[2] + 0.01, box[3] + 0.01))
+        for window in sorted(changed):
+            print(f"net window ({window[0]},{window[1]}): {'checked' if window in checked else 'unchecked'}")
+        print(f"{len(changed & checked)} of {len(changed)} windows of the named nets checked")
 
     # map with row 0 at the bottom
     legend = ", ".join(f"{letter} {name}" for letter, name in CLASSES.items()) if args.def_file else ". unchecked"
