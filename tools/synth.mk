@@ -89,6 +89,7 @@ equivalence: equivalence-job
 XSIM_DIR := build/xsim
 XSIM_SEED ?= 1
 XSIM_ARGS ?= +test=ring_access
+XSIM_EXTRA ?=
 BENCH_TOP = $(call design_files,bench.top)
 BENCH_FILES = $(call design_files,bench.files)
 MACRO_MODELS ?= tb/models/fakeregfile_128x64.sv
@@ -100,7 +101,7 @@ xsim:
 	mkdir -p $(XSIM_DIR)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(SEQ_MODELS) > $(XSIM_DIR)/seq_lvt_cells.v
 	poppy sim -nospecify -v $(XSIM_DIR)/seq_lvt_cells.v $(RTL_FILES) \
-	    $(filter-out $(RTL_FILES),$(MACRO_MODELS) $(BENCH_FILES)) scripts/x_after_reset.sv \
+	    $(filter-out $(RTL_FILES),$(MACRO_MODELS) $(BENCH_FILES)) scripts/x_after_reset.sv $(XSIM_EXTRA) \
 	    --top $(BENCH_TOP) --seed $(XSIM_SEED) $(XSIM_ARGS) > $(XSIM_DIR)/sim.log 2>&1 \
 	    || { tail -n 20 $(XSIM_DIR)/sim.log; exit 1; }
 	grep -E 'x_after_reset|BENCH' $(XSIM_DIR)/sim.log | tail -n 5

@@ -9,6 +9,7 @@ VIEWS_THREADS ?= 4
 # modes are read from constraints/ and written on the routed database.
 VIEWS_MODE ?= func
 VIEWS_OTHER_MODES ?= shift
+VIEWS_CONSTRAINTS ?= constraints
 VIEWS_CORNERS ?= slow typical fast
 
 # The signal layers are closed whole, and the straps of M8 and M9 are kept
@@ -66,7 +67,7 @@ $(VIEWS_DIR)/demapper.$(VIEWS_MODE).sdc: $(VIEWS_SDC)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/demapper.%.sdc: constraints/%.sdc $(VIEWS_DIR)/demapper.spef $(VIEWS_SCRIPTS)/mode.tcl \
+$(VIEWS_DIR)/demapper.%.sdc: $(VIEWS_CONSTRAINTS)/%.sdc $(VIEWS_DIR)/demapper.spef $(VIEWS_SCRIPTS)/mode.tcl \
   $(VIEWS_SCRIPTS)/load.tcl
 	$(VIEWS_FLOW) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/mode.tcl RUN_LOG_NAME_STEM=views_$* \
 	  VIEWS_MODE=$* VIEWS_MODE_SDC=$(CURDIR)/$<
