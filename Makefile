@@ -80,7 +80,7 @@ signoff-scripts: layout eco status
 	$(MAKE) spare-reach SPARE_REACH_DEF=build/eco/final/demapper.def
 	$(MAKE) macro-clock-pins eco-macro-clock-pins hold-buffers
 	$(MAKE) views check-views-edge-cases
-	$(MAKE) status-xsim status-scan-flush status-port-registers status-eco-check status-paths
+	$(MAKE) status-xsim status-xsim-cases status-scan-flush status-port-registers status-eco-check status-paths
 	$(MAKE) status-check-floorplan status-check-reset-fanout status-check-constraints status-check-cases
 	$(MAKE) views-status
 
