@@ -118,3 +118,9 @@ status-xsim-cases: $(STATUS_DIR)/design.json
 	  MACRO_MODELS=$(STATUS_SRC)/tb/models/fakeregfile_128x64.sv XSIM_EXTRA=eco/status/x_handshake.sv \
 	  > $(STATUS_X_BAD)/xsim.log 2>&1 || ! grep -q 'x_handshake: pass' $(STATUS_X_BAD)/xsim/sim.log
 	grep -m 1 'x_handshake: request' $(STATUS_X_BAD)/xsim/sim.log
+
+# close picture of the change, drawn by the open tool
+.PHONY: status-picture
+status-picture: $(STATUS_FINAL)/demapper.def
+	QT_QPA_PLATFORM=offscreen $(STATUS_FLOW) OPENROAD_EXE=$(shell command -v openroad) \
+	  NUM_CORES=3 run RUN_SCRIPT=$(CURDIR)/scripts/status_picture.tcl RUN_LOG_NAME_STEM=status_picture
