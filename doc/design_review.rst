@@ -194,3 +194,50 @@ The change that adds spare cells for metal-only changes (release 1.2) was review
      - minor
      - Each cluster stands in three rows of at most 3.9 um. The counts were corrected, and utilization rises by about 0.9 point.
      - The spare line of the placement check (960 cells in 48 clusters, by kind) and its utilization figures, in the release record.
+
+Line reset status
+-----------------
+
+The change of release 1.3 was reviewed by reading the requirements, the plan's section on the line reset status, the released ring node, reset synchronizer, constraints, ECO configuration, spare and check scripts, the interface and the release 1.2 record, and by working cases through them. Nothing was run for the review itself. The covering runs are those of the release 1.3 record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R28
+     - A ring edge R0 toggles ``request``, and the line side captures the snapshot and raises ``acknowledge``, so the ring copies it at R3. A short reset clears ``acknowledge`` and ``u_request_sync``. After it the line side sees the request level against a cleared ``acknowledge`` and loads the snapshot again, with zeros, just before R3. The shadow takes a mix, and a read at R4 returns it with ``STATUS`` bits 0 and 1 clear. The short acknowledge pulse is not seen by the ring. Resets up to about eight line cycles have this window, and the catch alone does not close it.
+     - serious
+     - The line side keeps its handshake through a line reset: ``u_request_sync`` has no reset and ``acknowledge`` holds while ``line_rst`` is high, so the snapshot is loaded only for a request that the line side has not answered. The ring raises no request while the synchronized line reset is high, so that the unreset handshake registers become known after power-up. The form was chosen from the cases in the specification's section on the line reset status.
+     - The bench run ``line_reset_short`` and the RTL assertion ``snapshot_still``: on the 1.2 RTL the assertion fails at the first pulse and, without it, two one-cycle pulses set no ``STATUS`` bit; on the 1.3 RTL all twelve runs pass. Four-state run of the 1.3 RTL with the handshake check (``make status-xsim``), and its bad case (``make status-xsim-cases``).
+   * - R29
+     - In ``shift``, ``test_mode`` passes ``line_rst_n`` through the bypass cell to the catch's set pin. The 1.2 crossing entries (a synchronizer from ``retime2``, reset entries for the functional mode only) match neither this path nor the catch's structure, and the crossing check fails.
+     - medium
+     - The configuration lists the crossings as the checker finds them. It searches ``func_eco`` only, and finds ``retime2`` to the catch. Both structural schemes refuse a first stage that feeds its own next state, so the entry takes the ``other`` scheme with its reason, and the set pin's recovery is timed under a bound of one line period. No entry is written for ``shift``, which the checker does not search, and the tester holds ``line_rst_n`` high there.
+     - Sign-off ``crossings`` of ``signoff/demapper_status.toml`` (trial runs with the synchroniser and reset schemes failed on the catch's feedback), and ``slack`` with the recovery check at the set pin.
+   * - R30
+     - The reset fan-out check takes every flop with a set or reset pin outside the spares for a cleared stage whose loads must be flop data pins. The catch drives the gate in front of the synchronizer and its own next-state gate, so the check fails on it.
+     - medium
+     - The check judges the catch on its own terms: its set pin on the inverted line reset, its reset pin tied high, its data from its own next-state gate, and its output through one gate to the synchronizer's first stage and to its next-state gate only.
+     - ``make status-check-reset-fanout``, and ``make status-check-cases``, in which the check fails on a catch with its set pin on the uninverted line reset and on one with a second gate on its output.
+   * - R31
+     - The catch's reset pin stays on the cluster's tie net, which the spare audit then reports as driving a cell that is no spare, failing the spare line of the placement, reset fan-out and constraint checks. The constraint check also passes every item named ``spare_*``, so an unconstrained pin of a spare in use would go unseen.
+     - medium
+     - One list of the spare and tie cells in use, ``eco/status/spares.txt``, which every check reads in place of the name match. Listed cells count as design cells, and the spare line counts the other 953.
+     - The three checks on the 1.3 layout, and ``make status-check-cases``, in which each fails with the clear gate left off the list, and the constraint check fails with an idle spare flop put on it.
+   * - R32
+     - A configuration made of the locked limits, the modes, port budgets, crossings and ``[frozen]`` alone loses the latency and power goals, the supply feed points, the scan ports under ``[[inserted]]`` and the macro model of the ECO's configuration. ``equiv`` and ``rtl`` would then compare ``scan_out`` with the RTL, the drop would be fed over all of M9, and latency would not be judged.
+     - medium
+     - ``signoff/demapper_status.toml`` is a copy of the ECO's configuration in which only the design file, the netlist and layout paths, the constraint paths, the line status crossing and ``[frozen]`` differ.
+     - The whole sign-off run of ``demapper_status``: the ECO's checks and ``frozen``.
+   * - R33
+     - The bench's read helper samples ``STATUS`` once every five ring cycles. With the catch, bit 1 can be visible for as few as four read edges, so for one phase in five a correct design reads no bit 1 and the case fails.
+     - minor
+     - The new run queues ``STATUS`` reads back to back and gives each pulse twice, with the reads one ring cycle apart, so every ring cycle up to the first snapshot after the pulse is sampled.
+     - The bench run ``line_reset_short`` on the 1.3 RTL and on the final netlist (sign-off ``bench`` and ``gatesim``).
+
+The same reading found the change sound in these cases: a long reset (the catch clears at the first edge after the release, and bit 0 falls one ring cycle later than before), a set on a ring edge and pulses back to back, a ring reset during or just after a line reset, power-up with both resets, the catch's polarity through the existing gate, equivalence of an asynchronous set with a synchronous clear as one register, and the timing of the new ring-domain paths and of the set pin under the copied bound.

@@ -3,7 +3,7 @@ Integration notes
 
 The demapper is a hard block of 183.978 by 132.3 um, placed with its west edge against the FEC decoder. There is one per line port, so the chip carries two. It ships in two revisions from the same RTL, the same macro placement and the same clock tree. The base has its output bus on the east edge, for a client FEC encoder to the east. The ECO moves the output bus to the south edge and takes wider port budgets, for an encoder to the south. Ports, the ring protocol and the registers are described in :doc:`interface`.
 
-These notes describe release 1.2, whose databases are built from commit 830c041. It differs from release 1.1 (commit 7580c69, databases from commit 9ecc6bb) in 48 clusters of spare cells for changes of metal and vias only, in the tap of the macro clock branch that the new placement called for, and in the layout that follows from them. Pins, outline, macro placement, supply grid, scan plan and clock plan are unchanged, and so are the RTL and the constraints. Timing, power and drop figures come from the whole sign-off runs of that commit's clean-checkout build. The clock and port register figures come from the project's port register script on the same databases.
+These notes describe release 1.3, whose databases are built from commit 8389af4. Its base revision and the release 1.2 form of its ECO revision are those of release 1.2 (commit 830c041), rebuilt byte for byte, and the ECO revision that the chip carries is release 1.3, a change of metal and vias only on the release 1.2 ECO database (`Release 1.3 of the ECO revision`_). Release 1.2 differs from release 1.1 (commit 7580c69, databases from commit 9ecc6bb) in 48 clusters of spare cells for changes of metal and vias only, in the tap of the macro clock branch that the new placement called for, and in the layout that follows from them. Pins, outline, macro placement, supply grid, scan plan and clock plan are unchanged, and so are the RTL and the constraints. Timing, power and drop figures come from the whole sign-off runs of the clean-checkout build of commit 8389af4. The clock and port register figures come from the project's port register script on the same databases.
 
 Outline and pins
 ----------------
@@ -226,7 +226,7 @@ Ring node
 
 The block is one node of the chip's register ring. Its ``ring_in_*`` port takes the words of the previous node and its ``ring_out_*`` port drives the next, and every word that passes leaves two ``ring_clk`` cycles after it arrived. A transaction is sent with a hop count equal to the number of nodes between the ring's master and the addressed node. Each node that forwards a header with done clear decrements the count, and the node that sees zero executes the transaction and sets done, so the chip's wiring order of the nodes fixes the hop count of each demapper. With two demappers on the chip, the one nearer the master answers at the lower count.
 
-While the ring domain is in reset, the node drives no valid word and drops the words that arrive, so a transaction that passes through a node in reset is lost and the master must time it out. After release the node drops every word until the first header. A line reset alone leaves the node running, and reads then return the values held before the reset with the stale bit of ``STATUS`` set. A line reset shorter than about two ``ring_clk`` periods can pass between the ring-side synchronizer's samples and set no ``STATUS`` bit.
+While the ring domain is in reset, the node drives no valid word and drops the words that arrive, so a transaction that passes through a node in reset is lost and the master must time it out. After release the node drops every word until the first header. A line reset alone leaves the node running, and reads then return the values held before the reset with the stale bit of ``STATUS`` set. In release 1.3 of the ECO revision a line reset of any length sets ``STATUS`` bit 0 for at least three ``ring_clk`` cycles and the stale bit until the first snapshot after it, and the shadow never mixes two snapshots. In the base revision and in release 1.2 of the ECO revision a line reset shorter than about two ``ring_clk`` periods can pass between the ring-side synchronizer's samples and set no ``STATUS`` bit (:doc:`interface`, where requests meet).
 
 Spare cells
 -----------
@@ -234,6 +234,11 @@ Spare cells
 Both revisions carry the same 48 clusters of spare cells at the same places, 960 cells in all, for changes of metal and vias only (:doc:`spec`, spare cells). Each cluster holds two DFFHQNx1, a DFFASRHQNx1, an SDFHx1, an ICGx1, INVx1, INVx2, BUFx2, BUFx4f, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI22x1, OAI22x1, XOR2x1 and XNOR2x1, and a TIEHIx1 and two TIELOx1 that hold every input. The cells are named ``spare_NN_kind`` (``spare_07_nand``, for example), and each cluster's tie nets ``spare_NN_high``, ``spare_NN_low_0`` and ``spare_NN_low_1``. They are fixed in the DEF, appear in the netlist with open outputs, and carry no timing arc that ends at a port, so the views and the chip see no change from them.
 
 A metal-only change is made as a patch on a revision's routed database. It cuts a spare input from its tie net, joins the spare's pins to the nets that the change needs, clears the dont-touch marks that the timing ECO leaves on any clock net and clocked cell that it joins, and routes only those nets again, with every other wire held. A spare flop joins a clock at the nearest leaf buffer. Each patched revision then has a sign-off configuration of its own whose frozen start is its released database, with the base layers, ports, pins and outline kept. The rehearsal of such a change on the ECO revision, a spare flop on a ``ring_clk`` leaf and a spare buffer in a register's data input, routed with no violation and kept every base layer (release 1.2 record).
+
+Release 1.3 of the ECO revision
+-------------------------------
+
+Release 1.3 is the ECO revision that the chip carries. It is the release 1.2 ECO database with a change of metal and vias only: five spare cells of cluster 43 and two of its tie cells are taken into use (``eco/status/spares.txt``), 23 pins are moved and 19 nets are routed again, with every other wire held. Cells, places, base layers, ports, pins, pin order and outline are those of release 1.2 (sign-off ``frozen``). The ring node then catches a line reset of any length in ``STATUS`` and keeps its snapshot handshake through a line reset (:doc:`spec`, line reset status). Pins, budgets and clocks do not change. The hand-off views of the revision are built by ``make views-status`` into ``build/views/status``. Its LEF is byte for byte that of the release 1.2 ECO revision, and its Liberty views have the same pins and arcs, with values within 2.7 ps (SS), 1.9 ps (TT) and 0.6 ps (FF) of release 1.2's, from the rerouted nets. The chip needs no change of wiring or timing to take it.
 
 Supply
 ------

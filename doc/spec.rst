@@ -24,7 +24,7 @@ Clocks and resets
      - 10 ns
      - scan chains
 
-Each clock has an active-low reset, ``line_rst_n`` and ``ring_rst_n``. A reset synchronizer per domain has two stages that clear asynchronously and release after two edges of its own clock. Two plain flip-flops follow them, and only the second of these drives the domain's synchronous resets and the enables of its clock gates. The cleared stages change at any time relative to the clock, and a reset that reached ordinary flip-flops or a gate enable straight from them could be taken by some bits of a register and missed by others, or cut a clock pulse short. A domain therefore enters reset at the second rising edge of its clock after the pin falls and leaves it at the fourth rising edge after the pin rises. All flip-flops other than the cleared stages have a synchronous reset or none, because no scan flip-flop of the library has an asynchronous reset. The reset effects of one domain alone are given under `Reset of one domain`_.
+Each clock has an active-low reset, ``line_rst_n`` and ``ring_rst_n``. A reset synchronizer per domain has two stages that clear asynchronously and release after two edges of its own clock. Two plain flip-flops follow them, and only the second of these drives the domain's synchronous resets and the enables of its clock gates. The cleared stages change at any time relative to the clock, and a reset that reached ordinary flip-flops or a gate enable straight from them could be taken by some bits of a register and missed by others, or cut a clock pulse short. A domain therefore enters reset at the second rising edge of its clock after the pin falls and leaves it at the fourth rising edge after the pin rises. All flip-flops other than the cleared stages have a synchronous reset or none, because no scan flip-flop of the library has an asynchronous reset. Release 1.3 of the ECO revision adds one exception, the line reset catch of the ring node (`Line reset status, release 1.3`_). The reset effects of one domain alone are given under `Reset of one domain`_.
 
 Input frame
 -----------
@@ -252,10 +252,69 @@ A line reset alone clears the whole data path, the lock state and every counter.
 
 A ring reset alone clears the ring node, its scratch register and the shadow. While it lasts ``ring_out_valid`` is low and ring inputs are dropped. After release the node drops every word until the first header word, and the first snapshot refills the shadow. The line domain is not disturbed.
 
+Line reset status, release 1.3
+------------------------------
+
+Release 1.3 is the ECO revision with a change of metal and vias only on its release 1.2 database. The base revision stays at release 1.2. The change corrects two faults of a short line reset in the ring node. A reset that holds the line domain for less than about two ``ring_clk`` periods can pass between two samples of the synchronizer ``u_ring_node.u_line_reset_sync``, and then sets no ``STATUS`` bit. The same reset also clears the line side's handshake (``acknowledge`` and ``u_request_sync``), so that after it the line side takes the ring's request level for a new request and loads the snapshot again about five line cycles into the reset, while a copy of the old snapshot may be under way. The shadow can then take a mix of the two.
+
+A catch in the ring domain stands in front of the synchronizer. It is a flip-flop with an asynchronous set, set while ``line_rst`` is high and cleared at the first ``ring_clk`` edge at which the synchronizer's output is high, or in a ring reset. Its output takes the place of ``line_rst`` at the synchronizer's input. A reset that sets it in a sampling window is not lost, because the catch is still set at the next edge. The set comes from ``line_rst`` as the line registers see it, after the reset synchronizer's test bypass. In function mode that net is the retimed reset through one AND-OR cell, so it has no glitch, and in test mode it follows ``line_rst_n``, which the tester holds high.
+
+The line side keeps its handshake through a line reset. ``u_request_sync`` has no reset, and ``acknowledge`` holds its value while ``line_rst`` is high, so the snapshot is loaded only for a request toggle that the line side has not yet answered, and never during the reset. The ring raises no request while the synchronized line reset is high. Without that, an ``acknowledge`` that no reset clears would stay unknown in a four-state simulation from power-up when the line reset is released more than about three ring cycles after the ring reset, and the ring's ``request`` with it. The testbench releases the line reset first, so its four-state run passes without this term too, and the need for it rests on reading the logic.
+
+.. list-table:: Forms of the line side that were worked through
+   :header-rows: 1
+
+   * - form
+     - outcome
+   * - ``acknowledge`` and ``u_request_sync`` cleared by the line reset (release 1.2)
+     - a reload of the snapshot a few line cycles into the reset, which a copy under way can mix with the old snapshot
+   * - ``acknowledge`` follows ``request_line`` through the reset
+     - a request that arrives during the reset is acknowledged with no capture. The last such acknowledge and the release of the catch's set leave the line side at the same edge, and if the acknowledge reaches the ring after the synchronized reset has fallen, the ring copies the old snapshot as a new one and clears bit 1. Which comes first depends on the delays of two paths across the clock boundary
+   * - ``acknowledge`` toggles on each capture
+     - correct in hardware, but unknown for ever in a four-state simulation, since no reset or input ever sets it (the bad case of the four-state handshake check)
+   * - ``acknowledge`` held while ``line_rst`` is high, no request while the synchronized line reset is high (chosen)
+     - every acknowledge edge carries a capture, and the handshake registers are known within a few cycles of the later reset release
+
+The change uses these spare cells, all of cluster 43, and moves two reset inputs of the request synchronizer's gates onto tie nets of the same cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - function
+     - inputs
+     - output
+   * - ``spare_43_dff_set_reset`` (DFFASRHQNx1)
+     - the catch, on the ``ring_clk`` leaf of the synchronizer's second stage
+     - ``SETN`` inverted ``line_rst``, ``RESETN`` tied high, ``D`` from ``spare_43_nor``
+     - ``QN`` to the gate in front of the synchronizer's first stage, in place of the inverted ``line_rst``
+   * - ``spare_43_nand`` (NAND2x1)
+     - clear term
+     - inverted ``line_in_reset``, inverted ``ring_rst``
+     - ``spare_43_nor``
+   * - ``spare_43_nor`` (NOR2x1)
+     - next state of the catch: set and not ``line_in_reset`` and not ``ring_rst``
+     - the catch's ``QN``, ``spare_43_nand``
+     - the catch's ``D``
+   * - ``spare_43_oai`` (OAI22x1)
+     - ``acknowledge`` held while ``line_rst`` is high
+     - inverted ``line_rst``, inverted ``acknowledge``, ``line_rst``, inverted ``request_line``
+     - ``acknowledge``'s ``D``
+   * - ``spare_43_or`` (OR2x2)
+     - no request while ``line_in_reset`` is high
+     - inverted ``settled``, ``line_in_reset``
+     - the request toggle's gate, in place of inverted ``settled``
+   * - ``spare_43_tie_high``, ``spare_43_tie_low_0``
+     - the reset inputs of the request synchronizer's two gates, at their non-controlling values
+     -
+     -
+
+The catch is in no scan chain. No scan flip-flop of the library has an asynchronous set, and a change of metal alone cannot add one to a chain, so its capture value is unknown to a test pattern. The list of spare cells in use is ``eco/status/spares.txt``, which every check of the project reads.
+
 Test
 ----
 
-Every flip-flop except the cleared stages of the two reset synchronizers and the spare cells is scanned in eight chains, seven on ``line_clk`` and one on ``ring_clk``, of scan flip-flops with an inverting output, stitched by placement. ``test_mode`` holds both reset synchronizers transparent, so the reset pins control the reset directly, past the cleared stages and the two plain flip-flops. Clock gates pass the clock while ``scan_en`` is high. In shift mode both clocks run at 10 ns.
+Every flip-flop except the cleared stages of the two reset synchronizers, the spare cells and, in release 1.3, the line reset catch is scanned in eight chains, seven on ``line_clk`` and one on ``ring_clk``, of scan flip-flops with an inverting output, stitched by placement. ``test_mode`` holds both reset synchronizers transparent, so the reset pins control the reset directly, past the cleared stages and the two plain flip-flops. Clock gates pass the clock while ``scan_en`` is high. In shift mode both clocks run at 10 ns.
 
 Floorplan
 ---------
@@ -313,7 +372,7 @@ The clusters stand on a grid of 20 um east to west and 18 um north to south over
 
 A change joins a spare by cutting its input from the tie net and connecting it, and its output, to the nets that the change needs, on metal and vias alone. A spare flop joins a clock at the nearest leaf buffer of that clock. The timing ECO leaves dont-touch marks on every clock net and clocked cell, so a change clears them on the nets and cells that it joins.
 
-The first planned use corrects the line reset that can pass between two samples of the ring node's synchronizer. The line reset sets the spare set-reset flop of the cluster by the ring node's status logic asynchronously (``SETN`` on the inverted line reset), and that flop, clocked by ``ring_clk``, feeds the existing two-flop synchronizer in place of the line reset. It is cleared at the first ``ring_clk`` edge at which the synchronizer output is high, and during a ring reset. Every user of the synchronized bit (``STATUS`` bits 0 and 1, the snapshot copy and the snapshot age) then sees a line reset of any length for at least three ``ring_clk`` cycles, and bit 1 stays set until the first snapshot after the reset, as for a long reset. The change takes one flop, a NAND2 and a NOR2, all in the ring domain, and moves one input of the gate in front of the synchronizer. The line domain gains nothing, and the crossing keeps its two-flop synchronizer.
+The first use is release 1.3 of the ECO revision (`Line reset status, release 1.3`_), which takes five cells and two tie cells of cluster 43 into use.
 
 Clocking
 --------
