@@ -243,4 +243,4 @@ Each row is one run of the flow that decided something. Placement runs use ideal
      - 0 router, 0 DRC
      - 9,561
 
-``signoff.csv`` beside this table holds the figures of the latest clean-checkout run's two sign-off runs (release 1.2, commit 830c041), written by ``signoff run --record``. Later runs are compared with it.
+``signoff.csv`` beside this table holds the figures of the latest clean-checkout run's three sign-off runs (release 1.3, commit 8389af4: base, ECO and ``demapper_status``), written by ``signoff run --record``. Later runs are compared with it.

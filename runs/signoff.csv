@@ -40,3 +40,24 @@ demapper_eco,synth_cells,50532
 demapper_eco,timed_endpoints,54416
 demapper_eco,wire_length_um,501320
 demapper_eco,workload_power_mw,76.6714
+demapper_status,bench_blocks_per_cycle,5.83
+demapper_status,bench_cycles,147554
+demapper_status,bench_latency_cycles,19
+demapper_status,bench_overhead_wait_cycles,26
+demapper_status,bench_traffic_end_ns,80895.1
+demapper_status,bench_traffic_start_ns,31182.5
+demapper_status,cell_area_um2,9561.27
+demapper_status,core_area_um2,23661.8
+demapper_status,die_area_um2,24340.3
+demapper_status,eco_changed_cells_pct,0
+demapper_status,excepted_endpoints,1120
+demapper_status,exceptions,23
+demapper_status,hold_slack_ns,0.004603
+demapper_status,max_delays_ns,4.862
+demapper_status,period_ns,0.931
+demapper_status,power_mw,87.0729
+demapper_status,setup_slack_ns,0.08764
+demapper_status,synth_cells,50611
+demapper_status,timed_endpoints,54420
+demapper_status,wire_length_um,501487
+demapper_status,workload_power_mw,76.6729
