@@ -243,4 +243,59 @@ Each row is one run of the flow that decided something. Placement runs use ideal
      - 0 router, 0 DRC
      - 9,561
 
+   * - :doc:`release_1_3`, first sign-off run of the metal-only change on the ECO (crossing entry of release 1.2, bench patch missing)
+     - 1b41205
+     - sign-off, FAIL (crossings, bench), stopped before the end
+     - +87.6 (SS, routed)
+     - 0
+     - +4.6 (FF)
+     - n/a (19 nets routed again)
+     - 0 router
+     - 9,561
+   * - :doc:`release_1_3`, crossing entry of the catch as a synchroniser, then as a reset, then as other (``--only crossings``)
+     - bc533ef (trial configurations)
+     - crossings: FAIL, FAIL, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`release_1_3`, base, ``make -k signoff`` from a clean checkout (DEF of release 1.2 byte for byte)
+     - 8389af4
+     - signed off, SIGNOFF PASS
+     - +150.8 (SS, routed)
+     - 0
+     - +4.6 func and shift, +10.2 shift removal (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,555
+   * - :doc:`release_1_3`, ECO 1.2 on that base (DEF of release 1.2 byte for byte)
+     - 8389af4
+     - signed off, SIGNOFF PASS
+     - +86.9 (SS, routed)
+     - 0
+     - +4.6 func_eco and shift (FF)
+     - n/a
+     - 0 router, 0 DRC
+     - 9,561
+   * - :doc:`release_1_3`, ECO 1.3, metal-only change on ECO 1.2
+     - 8389af4
+     - signed off, SIGNOFF PASS
+     - +87.6 (SS, routed)
+     - 0
+     - +4.6 func_eco and shift (FF)
+     - n/a (19 nets routed again)
+     - 0 router, 0 DRC in 178 windows (default and six seeds)
+     - 9,561
+   * - :doc:`release_1_3`, ECO 1.3, ``--release`` on the clean-checkout database
+     - 657c3ab (database of 8389af4)
+     - release run, SIGNOFF PASS
+     - +87.6 (SS, routed)
+     - 0
+     - +4.6 func_eco and shift (FF)
+     - n/a
+     - 0 router, 0 DRC
+     - 9,561
+
 ``signoff.csv`` beside this table holds the figures of the latest clean-checkout run's three sign-off runs (release 1.3, commit 8389af4: base, ECO and ``demapper_status``), written by ``signoff run --record``. Later runs are compared with it.

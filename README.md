@@ -4,55 +4,57 @@ The demapper takes four FlexO instances from the FEC decoder, locks to each fram
 
 <img src="runs/img/routed_release_1_2_base.png" width="400" alt="routed layout of the base">
 
-Release 1.2 of the block adds 48 clusters of spare cells (960 cells) to the layout of both revisions, for later changes of metal and vias only, and changes nothing else of the design. Its databases and views are built from commit 830c041. Both revisions are signed off: the base, with the output bus on the east edge, and the timing ECO that moves the output bus to the south edge, built on the base by script. `make -k signoff` from a clean checkout of commit 830c041, with the lock folder beside it, gave **SIGNOFF PASS** for both sign-off configurations and passed every one of the project's own scripts, and the release runs (`signoff run --release`) from a clean checkout of commit 2492351, the commit that carries the renewed `runs/signoff.csv`, gave **SIGNOFF PASS** for both ([record](runs/release_1_2.rst)).
+Release 1.3 corrects the short line reset of the ring node in the ECO revision, the one that the chip carries, by a change of metal and vias only on its release 1.2 database: a line reset of any length now sets `STATUS`, and a copy of the counter snapshot is never mixed with a later one. Five spare cells and two tie cells of one cluster are taken into use, 23 pins move and 19 nets are routed again, with every cell, place and base layer unchanged. The RTL, bench and constraint changes are patches in `eco/status/`, applied to a copy, so `rtl/`, `tb/`, `model/` and `constraints/` stay as released. The base revision stays at release 1.2. `make -k signoff` from a clean checkout of commit 8389af4, with the lock folder beside it, rebuilt the base and ECO DEFs of release 1.2 byte for byte and gave **SIGNOFF PASS** for all three sign-off configurations (base, ECO 1.2, ECO 1.3), and every one of the project's own scripts passed. The release run of the new configuration (`signoff run signoff/demapper_status.toml --release`) from a clean checkout of commit 657c3ab, the commit that carries the renewed `runs/signoff.csv`, gave **SIGNOFF PASS** ([record](runs/release_1_3.rst)).
 
-Release 1.1 is commit 7580c69 (databases from commit 9ecc6bb, [record](runs/release_1_1.rst)), which gates each SRAM clock pin by its own access. `make layout` from a checkout of that commit, run during release 1.2, rebuilt its base DEF byte for byte. Release 1.0 is commit 2c2d246 (databases from commit ea21a85, [record](runs/release.rst)).
+Release 1.2 is commit 830c041 for its databases and commit 2492351 for its release runs ([record](runs/release_1_2.rst)). It added 48 clusters of spare cells to both revisions. Release 1.1 is commit 7580c69 (databases from commit 9ecc6bb, [record](runs/release_1_1.rst)), which gates each SRAM clock pin by its own access. Release 1.0 is commit 2c2d246 (databases from commit ea21a85, [record](runs/release.rst)).
 
 ## Targets and results
 
-Figures come from the clean-checkout run of commit 830c041, recorded in `runs/signoff.csv`. The SRAMs have a typical-only timing view and their Liberty power, so every figure near them is an estimate.
+Figures come from the clean-checkout run of commit 8389af4, recorded in `runs/signoff.csv`. The base and the ECO revision of release 1.2 rebuilt byte for byte, and their figures equal those of release 1.2. The SRAMs have a typical-only timing view and their Liberty power, so every figure near them is an estimate.
 
-| target | specification | base | ECO |
-|---|---|---|---|
-| line clock | 931 ps, 28 ps setup uncertainty, 5% derate | setup slack +150.8 ps (SS) | +86.9 ps (SS), at a `pcs_*` output |
-| hold, every mode, SS and FF | no negative slack, 8 ps uncertainty | +4.6 ps func and shift, +10.2 ps shift removal (FF) | +4.6 ps func_eco and shift, +10.2 ps shift removal (FF) |
-| west input, east output budgets | base 372 / 419 ps, ECO 466 / 512 ps | met; latest `pcs_*` arrival 207.2 ps | met; latest `pcs_*` arrival 304.1 ps |
-| output pins | base east, middle two thirds; ECO east half of the south edge, same order | east, y = 22.6 to 109.8 um (views check) | south, x = 92.8 to 183.5 um (ECO pin check, views check) |
-| ECO disturbance | at most 3% of standard cells added, resized or moved, clock tree unchanged | | 34 added, 263 resized, 606 moved of 60,532 (1.49%); clock tree, logic, ports and outline unchanged (sign-off `frozen`) |
-| cells | about 50,000 | 50,532 synthesized, 960 spare, 60,532 placed with scan, repair and taps | 60,566 |
-| `CANDIDATES` | 8 to 32, nearest 50,000 cells | 32 ([trial synthesis](runs/trial_synthesis.rst)) | |
-| utilization | 48% of the area free of macros and halos | 48.9% netlist and spares, 50.9% placed | |
-| outline | rectangle about 1.4:1, long east-west, fixed at RTL freeze | 183.978 x 132.3 um (24,340 um2), 1.39:1 | same |
-| routing and DRC | clean | 0 violations, 0 DRC markers; global route 0 overflow | 0 violations, 0 DRC markers |
-| scan chains | eight, every chain shifts | 8 of 8 flushed in the final netlist | frozen |
-| port registers | within 30 ps of the mean arrival | 4.8 ps (SS, sign-off) | 5.2 ps (SS, sign-off) |
-| SLVT share | at most 35% of cells | 0.6% | 1.1% |
-| throughput | 5.8 66b blocks a cycle or more | 5.83 | same RTL |
-| latency | at most 24 line cycles | 19 (planned 22) | same RTL |
-| layers | signals M1 to M7, power M8 and M9 | as set, sign-off `routing` | same |
-| static IR drop | 3% per rail, 3 mW per SRAM | VDD 1.41%, VSS 1.35% with bumps as 12 um pads; 1.74% and 1.98% fed at one point per bump | VDD 2.25%, VSS 1.35% with pads |
-| workload power | 80 mW planned | 75.8 mW by Liberty: 37.8 SRAMs, 5.4 clock network, 32.5 other logic (sign-off 86.2 mW with 0.65 mW added to each SRAM) | 76.7 mW (sign-off 87.1 mW) |
-| mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 30 of 30, 20 of 20; 99.5% lines, 98.2% branches | same RTL |
+| target | specification | base | ECO, release 1.2 | ECO, release 1.3 |
+|---|---|---|---|---|
+| line clock | 931 ps, 28 ps setup uncertainty, 5% derate | setup slack +150.8 ps (SS) | +86.9 ps (SS), at a `pcs_*` output | +87.6 ps (SS) |
+| hold, every mode, SS and FF | no negative slack, 8 ps uncertainty | +4.6 ps func and shift, +10.2 ps shift removal (FF) | +4.6 ps func_eco and shift (FF) | +4.6 ps (FF) |
+| west input, east output budgets | base 372 / 419 ps, ECO 466 / 512 ps | met; latest `pcs_*` arrival 207.2 ps | met; latest `pcs_*` arrival 304.1 ps | met (sign-off `slack`) |
+| output pins | base east, middle two thirds; ECO east half of the south edge, same order | east, y = 22.6 to 109.8 um (views check) | south, x = 92.8 to 183.5 um (ECO pin check, views check) | the same pins (sign-off `frozen`, ECO pin check) |
+| ECO disturbance | at most 3% of standard cells added, resized or moved, clock tree unchanged | | 34 added, 263 resized, 606 moved of 60,532 (1.49%); clock tree, logic, ports and outline unchanged (sign-off `frozen`) | no cell changed against ECO 1.2; 19 nets routed again (sign-off `frozen`, base layers kept) |
+| cells | about 50,000 | 50,532 synthesized, 960 spare, 60,532 placed with scan, repair and taps | 60,566 | 60,566, 7 spare cells in use |
+| `CANDIDATES` | 8 to 32, nearest 50,000 cells | 32 ([trial synthesis](runs/trial_synthesis.rst)) | | |
+| utilization | 48% of the area free of macros and halos | 48.9% netlist and spares, 50.9% placed | | |
+| outline | rectangle about 1.4:1, long east-west, fixed at RTL freeze | 183.978 x 132.3 um (24,340 um2), 1.39:1 | same | same |
+| routing and DRC | clean | 0 violations, 0 DRC markers; global route 0 overflow | 0 violations, 0 DRC markers | 0 violations; no DRC marker in 178 of 266 windows, all 15 windows of the change among them |
+| scan chains | eight, every chain shifts | 8 of 8 flushed in the final netlist | frozen | 8 of 8 flushed |
+| port registers | within 30 ps of the mean arrival | 4.8 ps (SS, sign-off) | 5.2 ps (SS, sign-off) | 6.7 ps (SS, port register script) |
+| SLVT share | at most 35% of cells | 0.6% | 1.1% | 1.1% |
+| throughput | 5.8 66b blocks a cycle or more | 5.83 | same RTL | 5.83 |
+| latency | at most 24 line cycles | 19 (planned 22) | same RTL | 19 |
+| layers | signals M1 to M7, power M8 and M9 | as set, sign-off `routing` | same | same |
+| static IR drop | 3% per rail, 3 mW per SRAM | VDD 1.41%, VSS 1.35% with bumps as 12 um pads; 1.74% and 1.98% fed at one point per bump | VDD 2.25%, VSS 1.35% with pads | VDD 2.25%, VSS 1.35% with pads |
+| workload power | 80 mW planned | 75.8 mW by Liberty: 37.8 SRAMs, 5.4 clock network, 32.5 other logic (sign-off 86.2 mW with 0.65 mW added to each SRAM) | 76.7 mW (sign-off 87.1 mW) | 76.7 mW (sign-off 87.1 mW) |
+| mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 30 of 30, 20 of 20; 99.5% lines, 98.2% branches | same RTL | 30 of 30, 20 of 20; 99.5% lines, 98.2% branches of the patched RTL, twelve bench runs |
 
 ## Status
 
-Signed off: base and ECO, each by a whole sign-off run from a clean checkout with the lock judged and by a release run, and the project's own scripts on those databases (scan shift through all eight chains, port registers and SLVT share, reset fan-out, four-state simulation after reset, the ECO pin check, the spare cases, and the views of both revisions with their check). Each of these was seen to fail on a bad input, except the skew and SLVT lines of the port register script, whose hold lines were seen to fail with a larger hold uncertainty. Also closed: the specification, the reference model and a testbench of eleven runs that checks every output block and catches every drawn mutant; the RTL, with the fixes of all three design reviews; constraints for `func`, `shift` and `func_eco`; synthesis, floorplan, pins, macro rows, supply grid, spare cells, scan, clock trees with the gated SRAM clock branch, routing and GDS; the ECO as a scripted stage with its own sign-off configuration; the workload power goal; the hand-off views of both revisions (`make views`) and the [integration notes](doc/integration.rst). A metal-only change was rehearsed on a copy of the routed ECO (`make spare-rehearsal`): `frozen` (base layers, ports, pins, outline), `routing` and `drc` passed. `signoff/pending` is empty.
+Signed off: the base and both forms of the ECO revision, each by a whole sign-off run from a clean checkout with the lock judged, by the release runs (release 1.2 for the base and ECO 1.2, release 1.3 for ECO 1.3), and the project's own scripts on those databases (scan shift through all eight chains, port registers and SLVT share, reset fan-out, four-state simulation after reset with the handshake check of release 1.3, the ECO pin check, the spare cases and the checks with the list of spares in use, the new path timing, and the views of all three with their check). Each of these was seen to fail on a bad input, except the skew and SLVT lines of the port register script, whose hold lines were seen to fail with a larger hold uncertainty. Also closed: the specification, the reference model and a testbench of eleven runs, with a twelfth in the release 1.3 patch; the RTL, with the fixes of the design reviews that concern it (R1 to R22) and the release 1.3 patch for R28 to R33; constraints for `func`, `shift` and `func_eco`, and their release 1.3 patch; synthesis, floorplan, pins, macro rows, supply grid, spare cells, scan, clock trees with the gated SRAM clock branch, routing and GDS; the ECO and the metal-only change as scripted stages with their own sign-off configurations; the workload power goal; the hand-off views (`make views`, `make views-status`) and the [integration notes](doc/integration.rst). The short line reset of releases 1.2 and earlier is closed in ECO 1.3 and stays in the base. `signoff/pending` is empty.
 
 Open and weaknesses:
 
-- Each sign-off run's DRC deck covers 54 of the die's 266 windows, drawn by the command. Further draws on the release's databases (`--seed` 1 to 5 on the base, 1 to 4 on the ECO) found no marker and covered 178 of the 266 windows of the base and 158 of the ECO (counted by `scripts/drc_windows.py`), so 88 and 108 were never checked, 43 and 63 of them with logic. The draws were still finding about 20 new windows each. The kit has no antenna rules and no LVS deck, so LVS traces metal to the cells' pins, with the SRAMs as black boxes.
+- Each sign-off run's DRC deck covers 54 of the die's 266 windows, drawn by the command. Draws on the release 1.2 databases (`--seed` 1 to 5 on the base, 1 to 4 on the ECO) found no marker and covered 178 of the 266 windows of the base and 158 of the ECO 1.2, so 88 and 108 were never checked, 43 and 63 of them with logic. On ECO 1.3, seeds 1 to 4, 13 and 14 with the default draw covered 178 windows, all 15 that hold the changed nets among them, and 88 were never checked, 45 with logic. The kit has no antenna rules and no LVS deck, so LVS traces metal to the cells' pins, with the SRAMs as black boxes.
+- The crossing from the line reset into the catch of ECO 1.3 is taken by the sign-off command on its written reason (scheme `other`), because its synchroniser and reset schemes refuse a first stage that holds itself. The project's reset fan-out check holds the catch's connections, and the bench its function.
+- The catch is a non-scan flip-flop, so its capture value is unknown to a test pattern. The snapshot assertion of release 1.3 runs in RTL simulation only, the new bench run cannot tell from the ports whether a copy is in flight at a pulse, and the four-state run does not reach the reset order for which the request pause was added.
+- The base revision keeps the short line reset: a line reset shorter than about two `ring_clk` periods can pass between the ring-side synchronizer's samples and set no `STATUS` bit, and a short reset with a snapshot copy in flight can leave a mixed shadow (interface, where requests meet).
 - Each spare TIELOx1 holds 17 or 20 inputs, against the repair step's rule of one tie cell for each constant input, which reports the 96 shared ties (`RSZ-9918`) and leaves them because they are dont-touch. No fanout limit is set in the Liberty, the constraints or the flow, and sign-off's `electrical` check passes.
-- Two of the six extra spare clusters ended 24 and 31 um from the cells that they were placed for, because those cells moved in the new placement. The ring reset synchronizer stands in a macro pin channel, 28 um from the nearest cluster. The first planned change uses a cluster within 13 um of its cells.
-- A line reset shorter than about two `ring_clk` periods can pass between the ring-side synchronizer's samples and set no `STATUS` bit (described in the interface). The correction is planned for release 1.3 by a change of metal and vias on spare cells, and was run in RTL form only.
+- Two of the six extra spare clusters ended 24 and 31 um from the cells that they were placed for, because those cells moved in the new placement. The ring reset synchronizer stands in a macro pin channel, 28 um from the nearest cluster.
 - A stuck-on enable of an SRAM clock gate changes power only, so no bench run could see it. No such mutant was in the mutant check's draw.
-- The north macro row leads its registers by 53 to 57 ps at FF after routing, against the 40 ps aimed at. The one place of its row buffer that came nearer fell 0.3 ps short of the aim, which the tap search refuses, and the buffer sizes add too little delay to take the rest back. The extra lead costs setup slack at the macro inputs only.
+- The north macro row leads its registers by 53 to 57 ps at FF after routing, against the 40 ps aimed at. The extra lead costs setup slack at the macro inputs only.
 - Hold closes with thin margins inside the block: +4.6 ps at FF on a scan input in every mode, and +10.2 ps of removal in shift. At the port registers the margin is at least +14.5 ps.
 - The dense M8 and M9 mesh leaves no room for chip wires over the block.
 - The project's equivalence target is run on the placed netlist only; for the final netlists, sign-off's `equiv` and `rtl` checks are the proof.
 
 ## RTL freeze
 
-The RTL was first frozen at commit 6479670. The second design review (R15, R17 and R18 in [the review table](doc/design_review.rst)) reopened it, and it was frozen again at commit cc90920 for release 1.0. The power report of release 1.0 reopened it for the SRAM clock gates of release 1.1 (R19 to R22), and it is frozen at commit 5374396. Release 1.2 changes no RTL. The queue that R15 called for grew the netlist past the first outline, so the outline was derived again from this netlist (183.978 by 132.3 um) and is kept, with the pins and macro rows, through the ECO. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL was first frozen at commit 6479670. The second design review (R15, R17 and R18 in [the review table](doc/design_review.rst)) reopened it, and it was frozen again at commit cc90920 for release 1.0. The power report of release 1.0 reopened it for the SRAM clock gates of release 1.1 (R19 to R22), and it is frozen at commit 5374396. Release 1.2 changes no RTL, and release 1.3 changes it only by a patch in `eco/status/`, applied to a copy for the ECO revision. The queue that R15 called for grew the netlist past the first outline, so the outline was derived again from this netlist (183.978 by 132.3 um) and is kept, with the pins and macro rows, through the ECO. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Using the repository
 
@@ -60,9 +62,9 @@ The test command, which CI runs, is
 
     make check
 
-It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, a four-state simulation after reset with its checker's bad input, the flow through global placement with its own checks, the equivalence of the placed netlist, and `signoff run --early` on the placed DEF.
+It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, its `lock`, `design` and `bench` checks on the patched copy of release 1.3, a four-state simulation after reset with its checker's bad input, the flow through global placement with its own checks, the equivalence of the placed netlist, and `signoff run --early` on the placed DEF.
 
-`make -k signoff` builds base and ECO from the checkout, runs the sign-off command on each and then the project's own scripts (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_THREADS` sets the command's cores). Other targets are `make synth`, `make place`, `make layout` (routed DEF and GDS of the base), `make eco` (the ECO on the routed base), `make views` (GDS, LEF, Liberty for each corner, netlists, SPEF and SDC of both revisions), `make port-registers` and `make eco-port-registers` (clock arrival, skew and hold at the port registers), `make ir-points` (drop with one feed point per bump), `make spare-cases` (the flow's checks refusing a spare input on a logic net), `make spare-reach` (distance from each unit's registers to the nearest spare flip-flop), `make macro-clock-pins` and `make eco-macro-clock-pins` (lead and slew of the SRAM clock pins after routing), `make hold-buffers` (hold buffers by end-point group), `make spare-rehearsal` (a metal-only change on a copy of the routed ECO, outside any release), `make pnr-pictures`, and `make bench`. Build products go to `build/`.
+`make -k signoff` builds base, ECO and the release 1.3 revision from the checkout, runs the sign-off command on each and then the project's own scripts (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_THREADS` sets the command's cores). Other targets are `make synth`, `make place`, `make layout` (routed DEF and GDS of the base), `make eco` (the ECO on the routed base), `make views` (GDS, LEF, Liberty for each corner, netlists, SPEF and SDC of both revisions), `make port-registers` and `make eco-port-registers` (clock arrival, skew and hold at the port registers), `make ir-points` (drop with one feed point per bump), `make spare-cases` (the flow's checks refusing a spare input on a logic net), `make spare-reach` (distance from each unit's registers to the nearest spare flip-flop), `make macro-clock-pins` and `make eco-macro-clock-pins` (lead and slew of the SRAM clock pins after routing), `make hold-buffers` (hold buffers by end-point group), `make spare-rehearsal` (a metal-only change on a copy of the routed ECO, outside any release), `make status-src` (the patched copy of release 1.3), `make status` (its metal-only change on the routed ECO), `make status-paths` (timing of its new paths), `make views-status`, `make status-picture`, `make pnr-pictures`, and `make bench`. Build products go to `build/`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
