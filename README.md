@@ -36,7 +36,7 @@ Figures come from the clean-checkout run of commit 8389af4, recorded in `runs/si
 
 ## Status
 
-Signed off: the base and both forms of the ECO revision, each by a whole sign-off run from a clean checkout with the lock judged, by the release runs (release 1.2 for the base and ECO 1.2, release 1.3 for ECO 1.3), and the project's own scripts on those databases (scan shift through all eight chains, port registers and SLVT share, reset fan-out, four-state simulation after reset with the handshake check of release 1.3, the ECO pin check, the spare cases and the checks with the list of spares in use, the new path timing, and the views of all three with their check). Each of these was seen to fail on a bad input, except the skew and SLVT lines of the port register script, whose hold lines were seen to fail with a larger hold uncertainty. Also closed: the specification, the reference model and a testbench of eleven runs, with a twelfth in the release 1.3 patch; the RTL, with the fixes of the design reviews that concern it (R1 to R22) and the release 1.3 patch for R28 to R33; constraints for `func`, `shift` and `func_eco`, and their release 1.3 patch; synthesis, floorplan, pins, macro rows, supply grid, spare cells, scan, clock trees with the gated SRAM clock branch, routing and GDS; the ECO and the metal-only change as scripted stages with their own sign-off configurations; the workload power goal; the hand-off views (`make views`, `make views-status`) and the [integration notes](doc/integration.rst). The short line reset of releases 1.2 and earlier is closed in ECO 1.3 and stays in the base. `signoff/pending` is empty.
+Signed off: the base and both forms of the ECO revision, each by a whole sign-off run from a clean checkout with the lock judged, by the release runs (release 1.2 for the base and ECO 1.2, release 1.3 for ECO 1.3), and the project's own scripts on those databases (scan shift through all eight chains, port registers and SLVT share, reset fan-out, four-state simulation after reset with the handshake check of release 1.3, the ECO pin check, the spare cases and the checks with the list of spares in use, the new path timing, and the views of all three with their check). Each of these was seen to fail on a bad input, except the skew and SLVT lines of the port register script, whose hold lines were seen to fail with a larger hold uncertainty. Also closed: the specification, the reference model and a testbench of eleven runs, with a twelfth in the release 1.3 patch; the RTL, with the fixes of every design review that concerns it, and the release 1.3 patch for R28 to R33; constraints for `func`, `shift` and `func_eco`, and their release 1.3 patch; synthesis, floorplan, pins, macro rows, supply grid, spare cells, scan, clock trees with the gated SRAM clock branch, routing and GDS; the ECO and the metal-only change as scripted stages with their own sign-off configurations; the workload power goal; the hand-off views (`make views`, `make views-status`) and the [integration notes](doc/integration.rst). The short line reset of releases 1.2 and earlier is closed in ECO 1.3 and stays in the base. `signoff/pending` is empty.
 
 Open and weaknesses:
 
