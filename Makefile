@@ -37,6 +37,27 @@ $(STATUS_DIR)/design.json: $(STATUS_SOURCES)
 -include tools/status.mk
 -include tools/status_checks.mk
 
+# Release 2.0, the speed grade at 1.336 GHz, laid out anew from the RTL of
+# release 1.3: its own patched copy, constraints and design.json.
+FAST_DIR := build/fast
+FAST_SRC := $(FAST_DIR)/src
+FAST_PATCHES := $(addprefix eco/status/,rtl.patch snapshot_assertion.patch tb.patch)
+FAST_SOURCES := design.json fast/design_json.py $(FAST_PATCHES) $(wildcard fast/constraints/*.sdc) \
+  $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv)
+
+.PHONY: fast-src
+fast-src: $(FAST_DIR)/design.json
+$(FAST_DIR)/design.json: $(FAST_SOURCES)
+	rm -rf $(FAST_SRC)
+	mkdir -p $(FAST_SRC)/constraints
+	cp -r rtl tb model $(FAST_SRC)/
+	cp fast/constraints/*.sdc $(FAST_SRC)/constraints/
+	for patch in $(FAST_PATCHES); do patch -s -d $(FAST_SRC) -p1 < $$patch || exit 1; done
+	python3 fast/design_json.py design.json $(FAST_SRC) > $@
+
+# synthesis, layout and checks of the speed grade
+-include tools/fast.mk
+
 # sign-off
 EARLY_INPUT ?= build/synth/demapper.v
 

@@ -22,14 +22,21 @@ proc um {value} {
 }
 
 # settings, from the simple assignments of the flow configuration
+# A file that includes another beside it, as the speed grade's does, reads
+# that one first at the place of the include.
 set settings [dict create]
-set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+proc read_settings {path} {
+  set config [open $path]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$} $line -> name]} {
+      read_settings [file join [file dirname $path] $name]
+    } elseif {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set ::settings $name $value
+    }
   }
+  close $config
 }
-close $config
+read_settings $::env(CHECK_CONFIG)
 proc setting {name} {
   if {![dict exists $::settings $name]} {
     result settings 0 "$name is not set"
@@ -191,6 +198,9 @@ proc pin_center {name} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# The chip's revision has the pcs_* pins on the east half of the south
+# edge, slot 0 at the west end, which its settings name as PCS_PIN_SIDE.
+set pcs_side [expr {[dict exists $settings PCS_PIN_SIDE] ? [dict get $settings PCS_PIN_SIDE] : "east"}]
 set misplaced {}
 set die_mid_x [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach bterm [$block getBTerms] {
@@ -208,6 +218,11 @@ foreach bterm [$block getBTerms] {
     [$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : "inside"}]
   if {[string match rx_* $name]} {
     set expected west
+  } elseif {[string match pcs_* $name] && $pcs_side eq "south"} {
+    set expected south
+    if {$x < $die_mid_x - $::dbu} {
+      lappend misplaced "$name outside the east half"
+    }
   } elseif {[string match pcs_* $name]} {
     set expected east
     if {$y < [$die yMin] + [$die dy] / 6 - $::dbu || $y > [$die yMax] - [$die dy] / 6 + $::dbu} {
@@ -238,14 +253,22 @@ for {set instance 0} {$instance < 3} {incr instance} {
 if {[lindex [pin_center "rx_data0\[127\]"] 1] <= [lindex [pin_center "rx_data0\[0\]"] 1]} {
   set order_ok 0
 }
-if {[lindex [pin_center "pcs_block\[0\]"] 1] <= [lindex [pin_center "pcs_block\[527\]"] 1]} {
-  set order_ok 0
+if {$pcs_side eq "south"} {
+  if {[lindex [pin_center "pcs_block\[0\]"] 0] >= [lindex [pin_center "pcs_block\[527\]"] 0]} {
+    set order_ok 0
+  }
+  set plan "west rx, south pcs on the east half, north ring, clocks and test"
+} else {
+  if {[lindex [pin_center "pcs_block\[0\]"] 1] <= [lindex [pin_center "pcs_block\[527\]"] 1]} {
+    set order_ok 0
+  }
+  set plan "west rx, east pcs in the middle, north ring, clocks and test"
 }
 if {!$order_ok} {
-  lappend misplaced "bus order: instance 0 and slot 0 must be north, bit 127 first"
+  lappend misplaced "bus order: instance 0 north with bit 127 first, pcs slot 0 first"
 }
 result pins [expr {[llength $misplaced] == 0}] \
-  [expr {[llength $misplaced] ? [lrange $misplaced 0 4] : "west rx, east pcs in the middle, north ring, clocks and test"}]
+  [expr {[llength $misplaced] ? [lrange $misplaced 0 4] : $plan}]
 
 # supply layers: M5 only over the macro rows, signal layers untouched above M7
 set stray {}

@@ -1,0 +1,22 @@
+# The speed grade at 748 ps: the settings of the base, with the ECO
+# revision's pins and an output bank south of the first feed row.
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# floorplan
+export FOOTPRINT_TCL = $(DESIGN_DIR)/fast/pins.tcl
+export FAST_PIN_LIST = $(DESIGN_DIR)/../fast/pins.txt
+export POST_TAPCELL_TCL = $(DESIGN_DIR)/fast/floorplan_post.tcl
+# The first row of the chip's supply bumps lies at 9.4 um. Only the output
+# registers and their drivers stand south of it, since the drop there
+# follows the cells in that strip.
+export FAST_BANK_TOP = 9.4
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/fast/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/fast/detail_place_pre.tcl
+
+# clock tree
+export POST_CTS_TCL = $(DESIGN_DIR)/fast/post_cts.tcl
+
+# checks: the pcs_* pins stand on the south edge, as in the ECO revision
+export PCS_PIN_SIDE = south

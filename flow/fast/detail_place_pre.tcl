@@ -1,0 +1,2 @@
+source [file dirname [info script]]/bank.tcl
+bank::join

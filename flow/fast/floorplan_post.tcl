@@ -1,0 +1,4 @@
+set here [file dirname [info script]]
+source $here/../spares.tcl
+source $here/bank.tcl
+bank::create
