@@ -241,3 +241,75 @@ The change of release 1.3 was reviewed by reading the requirements, the plan's s
      - The bench run ``line_reset_short`` on the 1.3 RTL and on the final netlist (sign-off ``bench`` and ``gatesim``).
 
 The same reading found the change sound in these cases: a long reset (the catch clears at the first edge after the release, and bit 0 falls one ring cycle later than before), a set on a ring edge and pulses back to back, a ring reset during or just after a line reset, power-up with both resets, the catch's polarity through the existing gate, equivalence of an asynchronous set with a synchronous clear as one register, and the timing of the new ring-domain paths and of the set pin under the copied bound.
+
+Release 2.0
+-----------
+
+The speed grade of release 2.0 was reviewed in the same way, by reading the requirements, the plan's section on the speed grade with its limits as first drafted, the released constraints, flow, ECO and patch scripts, the sign-off configurations, the testbench and the run records, and the documentation of the sign-off command, and by working cases through them. Nothing was run for the review itself. Each row names the run that covers its finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R34
+     - The first draft put the ``func_fast`` port entries, a catch-all at 50% in and 55% out among them, ahead of the ``func*`` entries in the released limits. The first entry that matches binds, so every ``ring_*`` and ``scan_*`` port would take the catch-all in ``func_fast``. ``ring_out_*`` would then have to show at least 2.75 ns (55% of 5 ns) against the 2.5 ns of the constraints, and ``scan_out[0]`` to ``scan_out[6]`` 0.411 ns against 0.224 ns. The ``sdc`` check fails, unless the constraints take budgets that nothing specifies.
+     - serious
+     - The grade's limits are a locked file of their own, which only its configuration includes, with the named groups (``rx_*``, ``pcs_*``, ``ring_*``, ``scan_*``) ahead of the catch-all. The released limits are unchanged.
+     - Sign-off ``sdc`` items of ``signoff/demapper_fast.toml`` in ``func_fast``, with the ring at 2.5 ns and scan at 30%, and ``signoff run --early`` on the first placed DEF.
+   * - R35
+     - The draft scaled the drop by total power, to about 2.75%. The drop at the south edge follows the cells in that strip (1.41% at 86 mW on the base, 2.25% at 87 mW on the ECO revision), and this grade puts its output bank there. Denser M8 straps and more rail vias cannot be built, because M8 and M9 already carry the widest straps at their minimum spacing, and new M7 risers under the bank would fall on the ``pcs_*`` pin tracks. The released limits add 0.65 mW to each SRAM, which at 748 ps would put each one at 3.55 mW against the specified 3 mW.
+     - serious
+     - The drop is budgeted from a run on the first placement. Only the output registers and their drivers stand south of the first feed row, the M8 and M9 grid is kept, and any added riser is placed from the pin list. The grade's limits add 0.1 mW to each SRAM, which draws about 2.9 mW by its Liberty.
+     - ``signoff run --only power,ir`` on the first placed layout and on the first routed layout, the drop fed at one point per bump, and the sign-off power report with each SRAM at 3 mW or more.
+   * - R36
+     - A configuration copied whole from ``signoff/demapper_status.toml`` keeps the goal of at most 80 mW on the power less 10.4 mW, which the workload at 748 ps (about 95 mW) misses. It also keeps the ECO's goal of at most 3% of cells changed, which a new synthesis and layout against the release 1.3 start miss at nearly 100%. The verdict is SIGNOFF FAIL on goals of other revisions.
+     - serious
+     - The configuration holds the grade's own power goal from the specification, the measured power less 1.6 mW at most 100 mW, and no goal on changed cells. Latency, throughput and die area come from the locked limits.
+     - ``goals`` items of the first whole run of ``signoff/demapper_fast.toml``.
+   * - R37
+     - The 4.3% speed-up rested on the best layout (+150.8 ps). Other layouts of nearly the same RTL ended at +112.7 ps, a 790 ps path that must become 8.9% faster, and the 752 ps of the draft is the path without the uncertainty, not with it.
+     - minor
+     - The specification gives the range. The means are sized from a trial synthesis and placement at 748 ps, which list the end points above 720 ps by unit.
+     - Placed timing at 748 ps in the trial record of the grade.
+   * - R38
+     - The fixed outline had no area budget. The netlist with spares takes 48.9% of the free rows against the placement check's upper bound of 51%, about 380 um2 of headroom, and synthesis and repair at a 20% shorter period add buffers and larger cells.
+     - minor
+     - Threshold swap before upsizing, and area by unit from the trial synthesis against the headroom.
+     - ``make fast-place`` placement check on the grade's first placement.
+   * - R39
+     - The testbench took 38.8 s of the 40 s aimed at. ``ring_clk`` stays at 5 ns, so every part paced by the ring takes 24.5% more line cycles at 748 ps, and gate simulation and the mutant check repeat it on every run.
+     - minor
+     - The run time at the new period is measured and recorded, and listed in ``signoff/pending`` if it is over.
+     - ``signoff run signoff/demapper_fast.toml --only design,bench``, figure ``rtl_simulation_s``.
+   * - R40
+     - The ECO's pin script moves a pin past the supply wires that exist when it runs. A new flow places the pins at floorplan, before the grid, so the same script moves no pin and the pin shapes differ from the ECO's.
+     - minor
+     - All pin shapes, the 570 ``pcs_*`` pins among them, are copied by name from the routed database of release 1.3 of the ECO revision.
+     - Frozen ``pins`` and ``pin_order`` against the routed ECO 1.3 database, and the ECO pin check, on the first placed layout.
+   * - R41
+     - The ``pcs_*`` pins from x = 92.8 to about 117.5 um lie south of the south macro row and its halo (up to y = 36.3 um), so the registers of those slots cannot stand by their pins, and their nets add M6 load at the east end of the row.
+     - minor
+     - Those registers stand at the east end of the row, judged by the congestion map at global route and the latest ``pcs_*`` arrival.
+     - Global route congestion map (``make fast-congestion``) and port timing of the first placement.
+   * - R42
+     - An RTL patch of this grade in ``build/status/src`` would reach release 1.3 through ``build/status/design.json``. That revision would then be synthesized again and fail ``rtl`` and ``equiv`` against its metal-only database.
+     - minor
+     - The grade has its own copy in ``build/fast/src``, its own ``design.json`` and its own patch series.
+     - Clean-checkout ``make signoff`` with the ECO 1.3 DEF and its checks unchanged.
+   * - R43
+     - The release 1.3 constraints bound the line status crossing to ``spare_43_dff_set_reset/SETN``. In this grade that spare is idle with its set pin on a tie net, ``get_pins`` still matches it, and the set pin of the synthesized catch gets no bound. It is then timed as a recovery path from ``line_clk`` to ``ring_clk`` with edges 4 ps apart. The checks that read the list of spares in use name the spare too.
+     - minor
+     - The constraints, the crossing entry and the checks of this grade name the catch by its RTL instance, ``u_ring_node.line_reset_caught``.
+     - Crossings, exceptions and recovery slack in ``func_fast`` (sign-off ``crossings``, ``exceptions`` and ``slack``), and the project's checks with their bad cases.
+   * - R44
+     - The lock took the bench patch but not ``snapshot_assertion.patch``, the snapshot stability check of the release 1.3 testbench. The catch also stays out of scan in a layout made anew, where the reason of release 1.3, a change of metal alone, no longer holds.
+     - minor
+     - Both patches are locked. The catch stays out of the scan chains. The library has no scan flip-flop with an asynchronous set, so chaining it needs a multiplexer on its data and a gate that holds its set off in test mode, which is a change of the RTL, and this grade changes its RTL only where a timing report asks for it. The flip-flop behind it, the synchronizer's first stage, is scanned. The catch is listed as a non-scan flip-flop.
+     - ``signoff run --only lock``, and the scan flush through the ``ring_clk`` chain with the catch as a listed non-scan flip-flop.
+
+The same reading found the grade sound in these cases: the arithmetic of the input and output budgets (346 and 309 ps from the mean clock arrival), SRAM read and setup timing at 748 ps (218 ps from clock to output, a 10% derate and 50 ps of setup), the power scaling (76.7 mW x 931 / 748 = 95.5 mW), latency, throughput and deskew depth counted in cycles and words (200 ns of skew is 165 words at the 61.7% of valid cycles that the client brings at 748 ps), the binding of the ``line_clk`` entry, hold, the clock plan, the SLVT limit and the LVT-only sequential cells.

@@ -1,7 +1,7 @@
 FlexO-x Ethernet receive demapper
 =================================
 
-The demapper receives four FlexO instances from the FEC decoder on its west side, finds frame and multiframe lock on each, removes the skew between them, demaps the 400GbE client from the GMP payload, reverses the 256b/257b transcoding and deals the resulting 66b blocks into the 16 PCS lanes of 400GBASE-R for the client FEC encoder on its east side. A 16-bit register ring on the north side reads status and counters. The block is one flat level, ``demapper``, with 16 SRAM macros, clocked at 1.074 GHz.
+The demapper receives four FlexO instances from the FEC decoder on its west side, finds frame and multiframe lock on each, removes the skew between them, demaps the 400GbE client from the GMP payload, reverses the 256b/257b transcoding and deals the resulting 66b blocks into the 16 PCS lanes of 400GBASE-R for the client FEC encoder on its east side. A 16-bit register ring on the north side reads status and counters. The block is one flat level, ``demapper``, with 16 SRAM macros, clocked at 1.074 GHz, or at 1.336 GHz in the speed grade of release 2.0 (`Speed grade at 1.336 GHz, release 2.0`_).
 
 Ports and registers are listed in :doc:`interface`. This document fixes the function, the formats and the derived sizes, and describes the floorplan and clocking.
 
@@ -24,7 +24,7 @@ Clocks and resets
      - 10 ns
      - scan chains
 
-Each clock has an active-low reset, ``line_rst_n`` and ``ring_rst_n``. A reset synchronizer per domain has two stages that clear asynchronously and release after two edges of its own clock. Two plain flip-flops follow them, and only the second of these drives the domain's synchronous resets and the enables of its clock gates. The cleared stages change at any time relative to the clock, and a reset that reached ordinary flip-flops or a gate enable straight from them could be taken by some bits of a register and missed by others, or cut a clock pulse short. A domain therefore enters reset at the second rising edge of its clock after the pin falls and leaves it at the fourth rising edge after the pin rises. All flip-flops other than the cleared stages have a synchronous reset or none, because no scan flip-flop of the library has an asynchronous reset. Release 1.3 of the ECO revision adds one exception, the line reset catch of the ring node (`Line reset status, release 1.3`_). The reset effects of one domain alone are given under `Reset of one domain`_.
+Each clock has an active-low reset, ``line_rst_n`` and ``ring_rst_n``. A reset synchronizer per domain has two stages that clear asynchronously and release after two edges of its own clock. Two plain flip-flops follow them, and only the second of these drives the domain's synchronous resets and the enables of its clock gates. The cleared stages change at any time relative to the clock, and a reset that reached ordinary flip-flops or a gate enable straight from them could be taken by some bits of a register and missed by others, or cut a clock pulse short. A domain therefore enters reset at the second rising edge of its clock after the pin falls and leaves it at the fourth rising edge after the pin rises. All flip-flops other than the cleared stages have a synchronous reset or none, because no scan flip-flop of the library has an asynchronous reset. Release 1.3 of the ECO revision adds one exception, the line reset catch of the ring node (`Line reset status, release 1.3`_), which the speed grade of release 2.0 keeps. The reset effects of one domain alone are given under `Reset of one domain`_.
 
 Input frame
 -----------
@@ -314,7 +314,7 @@ The catch is in no scan chain. No scan flip-flop of the library has an asynchron
 Test
 ----
 
-Every flip-flop except the cleared stages of the two reset synchronizers, the spare cells and, in release 1.3, the line reset catch is scanned in eight chains, seven on ``line_clk`` and one on ``ring_clk``, of scan flip-flops with an inverting output, stitched by placement. ``test_mode`` holds both reset synchronizers transparent, so the reset pins control the reset directly, past the cleared stages and the two plain flip-flops. Clock gates pass the clock while ``scan_en`` is high. In shift mode both clocks run at 10 ns.
+Every flip-flop except the cleared stages of the two reset synchronizers, the spare cells and, in releases 1.3 and 2.0, the line reset catch is scanned in eight chains, seven on ``line_clk`` and one on ``ring_clk``, of scan flip-flops with an inverting output, stitched by placement. ``test_mode`` holds both reset synchronizers transparent, so the reset pins control the reset directly, past the cleared stages and the two plain flip-flops. Clock gates pass the clock while ``scan_en`` is high. In shift mode both clocks run at 10 ns.
 
 Floorplan
 ---------
@@ -439,3 +439,89 @@ The M7 risers join the rails to M8 through stacks on the signal tracks. With an 
 The analysis feeds each rail at the chip's supply bumps, 50 um apart on each rail. VDD bumps stand at x = 25, 75, 125 and 175 um and VSS bumps at x = 0, 50, 100 and 150 um, alternating 25 um apart along rows at y = 14.4, 64.4 and 114.4 um. Each bump is a 12 um square pad, under half the bump pitch, and feeds every M9 strap of its rail that lies wholly under it (one or two), in squares of the strap width. The VSS bumps on the west edge are shared with the neighbouring block. These positions are a requirement on the chip. Fed so, the routed base of release 1.2 drops 1.41% (VDD) and 1.35% (VSS). Fed at one point per bump, on the strap nearest the bump's centre, it drops 1.74% and 1.98%, so the limit holds without any pad size being required of the chip.
 
 With the SRAM clocks gated, the largest drop is no longer at the north ends of the pin channels. Fed at one point per bump it lies at a hold buffer on the west edge, about 24 um west of the nearest VDD bump (VDD), and at a clock buffer of instance 0's frame lock by the north-west macro (VSS). Before the gates, when each SRAM drew 5.9 mW, the north ends of the north row's pin channels read 2.84% and 3.19%, because a bump's whole current entered a single strap there.
+
+Speed grade at 1.336 GHz, release 2.0
+-------------------------------------
+
+Release 2.0 is a faster speed grade of the revision that the chip carries. It has the function of release 1.3, the pins and port budgets of the ECO revision, the same outline and the same 16 macros, and it is laid out again on all layers with ``line_clk`` at 748 ps. The base revision and both releases of the ECO revision stay as released, and the same checkout still builds them byte for byte and signs them off. The specification's limits for this grade stand in a locked file of their own, in which the named port groups come before the catch-all entry, and the grade is signed off by ``signoff/demapper_fast.toml``.
+
+.. list-table:: Clocks of the speed grade
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``line_clk``
+     - 748 ps (60.14 GBd divided by 45, 1.336 GHz)
+     - 28 ps
+     - 8 ps
+   * - ``ring_clk``
+     - 5.0 ns, asynchronous to ``line_clk``
+     - 150 ps
+     - 8 ps
+   * - both, in scan shift
+     - 10 ns
+     - 300 ps
+     - 8 ps
+
+The modes are ``func_fast`` (functional) and ``shift``. The setup uncertainty of ``line_clk`` stays at the 28 ps of the 931 ps clock and is not scaled down with the period. The port budgets are those of the ECO revision, taken as shares of the new period and counted from the mean clock arrival at the port registers. The table gives what they leave for the paths inside the block once the setup uncertainty is taken off.
+
+.. list-table:: Budgets at 748 ps
+   :header-rows: 1
+
+   * - path
+     - outside the block
+     - inside the block
+   * - register to register on ``line_clk``
+     -
+     - 720 ps (748 - 28)
+   * - ``rx_*`` pins to the input registers
+     - 50%, 374 ps
+     - 346 ps (748 - 374 - 28)
+   * - mean clock arrival at the output registers to the ``pcs_*`` pins
+     - 55%, 411.4 ps
+     - 309 ps (748 - 411.4 - 28)
+   * - ``ring_*`` ports, in and out
+     - 2.5 ns
+     - 2.35 ns (5,000 - 2,500 - 150)
+   * - ``scan_*`` ports in ``func_fast``
+     - 30% of the period of the chain's clock
+     - 496 ps on ``line_clk``, 3.35 ns on ``ring_clk``
+   * - any other port
+     - 50% in, 55% out
+     - 346 ps in, 309 ps out
+
+At 931 ps the layouts of nearly the same RTL ended with setup slacks from +112.7 to +150.8 ps. Their worst paths therefore took 752 to 790 ps, with the uncertainty left out, and must become 4.3 to 8.9% faster to fit in 720 ps. Those slacks mark where repair stopped at 931 ps rather than what the logic can reach. The means are sized from a trial synthesis and placement at 748 ps, which lists the end points above 720 ps by unit.
+
+Synthesis runs at the new period with SLVT cells allowed on logic, and the layout's repair has the same LVT and SLVT cells. A threshold swap is preferred to upsizing, because it keeps the footprint and the fixed outline has little room to grow. In release 1.2 the netlist with spares took 48.9% of the rows free of macros and halos, against the placement check's band of 45 to 51%, which leaves about 380 um2 for the buffers and larger cells of a 20% shorter period. SLVT cells make up at most 35% of the cells, and flip-flops, latches and clock gates are LVT cells only. The clock tree is built as in release 1.2. An RTL change is made only where a report shows a path that no cell, size or place can meet. It is a further patch on the grade's copy of the sources and must keep the function and a latency of at most 24 cycles.
+
+The floorplan is that of release 1.2, with its macro rows, west strip, spare clusters and supply grid, except at the south outputs. The ``pcs_*`` pins stand where the ECO revision has them, on the east half of the south edge with slot 0 at the west end, on M5 and M7. Every pin is copied by name, with its shape, from the routed database of release 1.3 of the ECO revision (``fast/pins.txt``). The ECO revision moved a pin that would fall on a supply strap of its own layer to the next free track, and a new flow places its pins before the grid is built, so pins placed again would differ from the chip's.
+
+The output registers, with the inverter and the buffer that drive each pin from its register, stand in an exclusive region south of the first row of feed points at the chip's supply bumps (y = 9.4 um). The region reaches from the east end of the south macro row, plus the row's 1.0 um halo, to the east edge of the core, and no other cell stands in it. The pins from x = 92.8 to about 117.5 um lie south of the south macro row. The registers of their slots stand at the east end of the row, and their nets run west under the row's east end. The congestion map at global route judges the M6 load that these nets add there.
+
+The testbench paces its buses in line cycles, so at 748 ps the workload still puts a word on each bus in 77% of cycles. That is about 24.5% more traffic than the 400GbE client brings at this clock, and the measured power is therefore an upper bound on the power in use. Scaled by 931/748 from the 76.7 mW that release 1.2 of the ECO revision draws by Liberty, the workload draws about 95.5 mW, plus the leakage of the added SLVT cells. Each SRAM draws about 2.9 mW by its Liberty. The specification's limits for this grade add 0.1 mW to each SRAM, which holds each one at the specified 3 mW in the drop case, about 97 mW in all. The sign-off configuration holds the workload's power, the measured power less 1.6 mW, to at most 100 mW.
+
+The static drop limit stays at 3% per rail, with the same feed points at the bumps, 50 um apart on each rail. Near the south edge the drop follows the cells that stand below the first row of feed points, not the total power. Release 1.2 of the ECO revision, whose output buffers stand there, drops 2.25% on VDD at 87 mW, and the base drops 1.41% at 86 mW. The output bank of this grade stands in that strip. M8 and M9 already carry the widest straps at the spacing that the rules allow, so the grid cannot be made denser there. The place of any M7 riser added under the bank must be chosen from the pin list, so that no pin loses its exit track. None has been added.
+
+The line reset catch of release 1.3 comes from the patched RTL in this grade. Synthesis makes it a DFFASRHQNx1 named by its RTL instance, ``u_ring_node.line_reset_caught``, and spare cluster 43 is idle again. The constraints, the crossing entry of the sign-off configuration and the project's checks name the catch by that instance. The catch stays out of the scan chains. The library has no scan flip-flop with an asynchronous set, so chaining it would take a multiplexer on its data and a gate that holds its set off in test mode, an RTL change that no timing report asks for. It is listed as a non-scan flip-flop.
+
+The grade is built from a patched copy of the sources in ``build/fast/src``. The copy holds the released RTL, testbench and reference model with the patches of release 1.3 applied (``eco/status/rtl.patch``, ``eco/status/snapshot_assertion.patch`` and ``eco/status/tb.patch``), and the constraints of this grade, ``fast/constraints/func_fast.sdc`` and ``fast/constraints/shift.sdc``. Its ``design.json`` is written by ``fast/design_json.py``, with ``line_clk`` at 748 ps and the bench run ``line_reset_short``. The build of release 1.3 reads neither the copy nor this file.
+
+The testbench on the RTL at 748 ps (``signoff run signoff/demapper_fast.toml --only lock,design,bench``) gives these figures.
+
+.. list-table:: Testbench at 748 ps
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - measured
+   * - 66b blocks per cycle in the workload
+     - at least 5.8
+     - 5.83
+   * - latency
+     - at most 24 cycles
+     - 19 cycles
+   * - RTL simulation time
+     - 40 s
+     - 33.9 s
