@@ -72,11 +72,12 @@ bench:
 # without changing the threads of synthesis.
 ECO_CONFIG ?= signoff/demapper_eco.toml
 STATUS_CONFIG ?= signoff/demapper_status.toml
+FAST_SIGNOFF_CONFIG ?= signoff/demapper_fast.toml
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-base signoff-eco signoff-status signoff-scripts
-signoff: signoff-base signoff-eco signoff-status signoff-scripts
+.PHONY: signoff-base signoff-eco signoff-status signoff-fast signoff-scripts
+signoff: signoff-base signoff-eco signoff-status signoff-fast signoff-scripts
 
 # one whole sign-off run at a time, and a failed base does not stop the ECO
 .NOTPARALLEL: signoff
@@ -89,6 +90,10 @@ signoff-eco: eco
 
 signoff-status: status status-synth
 	signoff run $(STATUS_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+# the grade's pins are held against the routed ECO 1.3 database
+signoff-fast: fast-layout fast-synth status
+	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-scripts: layout eco status
 	$(MAKE) xsim XSIM_ARGS=+test=line_reset

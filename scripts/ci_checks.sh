@@ -31,6 +31,9 @@ step function signoff run $config --only lock,design,bench,coverage,mutants -j "
 # the patched copy of release 1.3: its design, lock and bench
 step status_function bash -c "make status-src && signoff run signoff/demapper_status.toml --only lock,design,bench -j $jobs --out build/signoff/ci-status"
 
+# the speed grade's patched copy: its design, lock and bench at 748 ps
+step fast_function bash -c "make fast-src && signoff run signoff/demapper_fast.toml --only lock,design,bench -j $jobs --out build/signoff/ci-fast"
+
 # four-state simulation: no control output unknown after reset
 step four_state make xsim XSIM_ARGS=+test=line_reset
 
