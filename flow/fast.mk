@@ -20,3 +20,10 @@ export POST_CTS_TCL = $(DESIGN_DIR)/fast/post_cts.tcl
 
 # checks: the pcs_* pins stand on the south edge, as in the ECO revision
 export PCS_PIN_SIDE = south
+
+# Hold is repaired with a margin after the tree and at global route, since
+# a block's hold reads 4 to 6 ps worse in flat timing at the top. The ECO on
+# the routed database mends only what misses on the extracted layout: with a
+# margin there, its repair pads a thousand scan inputs for a dozen ends.
+export HOLD_SLACK_MARGIN = 10
+export FAST_ECO_HOLD_MARGIN = 0

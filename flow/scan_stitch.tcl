@@ -131,8 +131,8 @@ namespace eval scan {
     return $order
   }
 
-  # Crossing flops move in from the ends, so that no chain starts or ends
-  # on a synchronizer stage.
+  # Barred flops move in from the ends, so that no chain starts or ends on a
+  # synchronizer stage or a flop behind a cleared stage.
   proc settle_ends {order crossing} {
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
       if {![dict exists $crossing [lindex $order $index]]} {
@@ -275,6 +275,34 @@ foreach flop $flops {
 }
 utl::info FLW 864 "scan: [dict size $crossing] flops sit behind a clock crossing"
 
+# The two flops behind a stage with an asynchronous clear or set (the reset
+# synchronizers' cleared stages, the line reset catch) may drive no port, so
+# they keep off the ends of the chains too.
+set cleared [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] ne "NULL" && ![string match spare_* [$inst getName]]
+      && ([$inst findITerm RESETN] ne "NULL" || [$inst findITerm SETN] ne "NULL")} {
+    dict set cleared $inst 1
+  }
+}
+set behind_cleared [dict create]
+foreach depth {1 2} {
+  foreach flop $flops {
+    if {[dict exists $behind_cleared $flop]} {
+      continue
+    }
+    foreach source [scan::source_registers [$flop findITerm D] 0] {
+      if {($depth == 1 && [dict exists $cleared $source])
+          || ($depth == 2 && [dict exists $behind_cleared $source] && [dict get $behind_cleared $source] == 1)} {
+        dict set behind_cleared $flop $depth
+        break
+      }
+    }
+  }
+}
+utl::info FLW 869 "scan: [dict size $behind_cleared] flops sit behind a cleared stage"
+set barred_ends [dict merge $crossing $behind_cleared]
+
 # line flops in seven stripes of equal count, west to east
 set line [dict get $by_domain line_clk]
 set sorted [lmap item [lsort -real -index 1 [lmap flop $line {list $flop [lindex [scan::center $flop] 0]}]] {lindex $item 0}]
@@ -292,7 +320,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {[llength $members] == 0} {
     utl::error FLW 865 "scan: chain $chain has no flops"
   }
-  set order [scan::settle_ends [scan::snake $members] $crossing]
+  set order [scan::settle_ends [scan::snake $members] $barred_ends]
   scan::stitch $chain $order
   utl::info FLW 866 "scan: chain $chain has [llength $order] flops"
 }
