@@ -33,13 +33,45 @@ foreach name [eco::pcs_order] {
 incr failures [verdict pcs_pins $problems "[llength [eco::pcs_order]] pins in slot order on the south edge"]
 
 # every other pin where it was
-set problems {}
-dict for {name entry} [dict get $base pins] {
-  if {![string match pcs_* $name] && (![dict exists $eco pins $name] || [dict get $eco pins $name] ne $entry)} {
-    lappend problems $name
+# A layout made anew under the base's pins (CHECK_PINS=all) must keep the
+# pcs_* pins as well, with no pin added and, where both snapshots hold
+# them, every pin shape the same.
+if {[info exists ::env(CHECK_PINS)] && $::env(CHECK_PINS) eq "all"} {
+  set problems {}
+  dict for {name entry} [dict get $base pins] {
+    if {![dict exists $eco pins $name] || [dict get $eco pins $name] ne $entry} {
+      lappend problems $name
+    }
   }
+  dict for {name entry} [dict get $eco pins] {
+    if {![dict exists $base pins $name]} {
+      lappend problems "$name added"
+    }
+  }
+  incr failures [verdict all_pins $problems "[dict size [dict get $base pins]] pins unchanged"]
+
+  if {[dict exists $base pin_shapes] && [dict exists $eco pin_shapes]} {
+    set problems {}
+    set shapes 0
+    dict for {name entry} [dict get $base pin_shapes] {
+      incr shapes [llength $entry]
+      if {![dict exists $eco pin_shapes $name] || [dict get $eco pin_shapes $name] ne $entry} {
+        lappend problems $name
+      }
+    }
+    incr failures [verdict pin_shapes $problems "$shapes shapes of [dict size [dict get $base pin_shapes]] pins unchanged"]
+  } else {
+    incr failures [verdict pin_shapes {"a snapshot without pin shapes"} ""]
+  }
+} else {
+  set problems {}
+  dict for {name entry} [dict get $base pins] {
+    if {![string match pcs_* $name] && (![dict exists $eco pins $name] || [dict get $eco pins $name] ne $entry)} {
+      lappend problems $name
+    }
+  }
+  incr failures [verdict other_pins $problems "[expr {[dict size [dict get $base pins]] - [llength [eco::pcs_order]]}] pins unchanged"]
 }
-incr failures [verdict other_pins $problems "[expr {[dict size [dict get $base pins]] - [llength [eco::pcs_order]]}] pins unchanged"]
 
 # macros where they were
 set problems {}

@@ -119,15 +119,38 @@ namespace eval eco {
     return $found
   }
 
-  # what the ECO is judged by, as a dict that can be written to a file
+  # {port {{layer x0 y0 x1 y1} ...}} of every shape of every pin, in microns
+  proc pin_shapes {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found [dict create]
+    foreach bterm [$block getBTerms] {
+      set shapes {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] {*}[lmap value [list [$box xMin] [$box yMin] \
+            [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]]
+        }
+      }
+      dict set found [$bterm getName] [lsort $shapes]
+    }
+    return $found
+  }
+
+  # what the ECO is judged by, as a dict that can be written to a file;
+  # SNAPSHOT_PIN_SHAPES=1 adds every pin shape
   proc snapshot {} {
     lassign [clock_network] clock_nets clock_cells
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
-    return [dict create cells [cells] standard_cells [standard_cell_count] macros [macros] \
+    set snapshot [dict create cells [cells] standard_cells [standard_cell_count] macros [macros] \
       clock_nets $clock_nets clock_cells $clock_cells \
       pins [pins] die [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]]
+    if {[info exists ::env(SNAPSHOT_PIN_SHAPES)] && $::env(SNAPSHOT_PIN_SHAPES) eq "1"} {
+      dict set snapshot pin_shapes [pin_shapes]
+    }
+    return $snapshot
   }
 
   proc write_snapshot {snapshot path} {

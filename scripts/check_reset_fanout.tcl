@@ -1,5 +1,6 @@
 # CHECK_DEF names a placed or routed DEF. For the bad case, CHECK_NETLIST and
-# CHECK_TOP name a gate netlist instead.
+# CHECK_TOP name a gate netlist instead. CHECK_CATCH names the RTL instance of
+# a line reset catch that synthesis made, as in the speed grade.
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef
              asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef} {
@@ -98,11 +99,29 @@ if {![info exists ::env(CHECK_NETLIST)]} {
   result spares [expr {$spare_count > 0 && [llength $spare_faults] == 0}] $spare_line
 }
 
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# A synthesized catch keeps its RTL name ahead of the suffix that synthesis
+# adds (line_reset_caught$_DFFE_PP1P_), and its tie cells share that prefix.
+set design_catches {}
+if {[info exists ::env(CHECK_CATCH)] && $::env(CHECK_CATCH) ne ""} {
+  set rtl_name $::env(CHECK_CATCH)
+  foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {($name eq $rtl_name || [string first "$rtl_name\$" $name] == 0) && [sequential [$inst getMaster]]} {
+      lappend design_catches $inst
+    }
+  }
+}
+
 # cleared stages and the two plain flip-flops behind them
 # A listed catch is judged on its own below, not as a cleared stage.
 set stages {}
 foreach inst [$block getInsts] {
-  if {[cleared [$inst getMaster]] && ![spare::is_spare $inst] && [spare::role [$inst getName]] ne "catch"} {
+  if {[cleared [$inst getMaster]] && ![spare::is_spare $inst] && [spare::role [$inst getName]] ne "catch"
+      && $inst ni $design_catches} {
     lappend stages $inst
   }
 }
@@ -137,10 +156,6 @@ foreach flop $first_plain {
 }
 
 # line reset catch
-proc plain_name {inst} {
-  return [string map {\\ {}} [$inst getName]]
-}
-
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -210,6 +225,40 @@ dict for {name role} [spare::in_use] {
   }
 }
 
+if {[info exists rtl_name]} {
+  if {[llength $design_catches] != 1} {
+    result "catch/$rtl_name" 0 "[llength $design_catches] flip-flops of the RTL instance"
+  } elseif {![has_pin [[lindex $design_catches 0] getMaster] {^SETN$}]} {
+    result "catch/$rtl_name" 0 "[plain_name [lindex $design_catches 0]] has no set pin"
+  } else {
+    lappend catches [lindex $design_catches 0]
+  }
+}
+
+# The next-state gate of a synthesized catch is the gate behind its D pin,
+# through buffers and inverters, and it is the catch's own when that is all
+# it drives.
+proc next_state_gate {catch} {
+  set net [[$catch findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL" && [driver $net] ne "NULL"} {incr depth} {
+    set gate [[driver $net] getInst]
+    if {![passes_through [$gate getMaster]]} {
+      if {[sequential [$gate getMaster]] || [[$gate getMaster] isBlock]} {
+        return ""
+      }
+      return $gate
+    }
+    set inputs [lmap iterm [$gate getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}]
+    set net [lindex $inputs 0]
+  }
+  return ""
+}
+
+proc own_gate {gate catch} {
+  set ends [concat {*}[lmap net [outputs $gate] {pin_loads $net}]]
+  return [expr {[llength $ends] == 1 && [lindex $ends 0] eq [$catch findITerm D]}]
+}
+
 set line_reset [dict create]
 if {[llength $catches] > 0} {
   foreach inst [$block getInsts] {
@@ -223,6 +272,8 @@ if {[llength $catches] > 0} {
 
 foreach catch $catches {
   set name [plain_name $catch]
+  set design [expr {$catch in $design_catches}]
+  set next_gate [expr {$design ? [next_state_gate $catch] : ""}]
 
   # The set pin is active low, so it must take the inverted line reset.
   set set_net [[$catch findITerm SETN] getNet]
@@ -249,14 +300,24 @@ foreach catch $catches {
   set data_net [[$catch findITerm D] getNet]
   set source "nothing"
   set next_role ""
-  if {$data_net ne "NULL" && [driver $data_net] ne "NULL"} {
+  if {$design} {
+    if {$next_gate eq ""} {
+      set source "no gate"
+    } elseif {[own_gate $next_gate $catch]} {
+      set next_role next
+      set source "[plain_name $next_gate], its own next-state gate"
+    } else {
+      set source "[plain_name $next_gate], which drives more than the catch"
+    }
+  } elseif {$data_net ne "NULL" && [driver $data_net] ne "NULL"} {
     set next_cell [[driver $data_net] getInst]
     set next_role [spare::role [$next_cell getName]]
     set source "[plain_name $next_cell], [expr {$next_role eq "" ? "not listed" : "listed as $next_role"}]"
   }
   result "catch_next/$name" [expr {$next_role eq "next"}] "D from $source"
 
-  # QN may reach the synchronizer through one gate, besides the next-state gates.
+  # QN may reach the synchronizer through one gate, besides the next-state
+  # gates. In a synthesized catch that gate may also feed the next-state gate.
   set own {}
   set gates {}
   set faults {}
@@ -270,7 +331,7 @@ foreach catch $catches {
         continue
       }
       set load [$pin getInst]
-      if {[spare::role [$load getName]] in {next clear}} {
+      if {$design ? $load eq $next_gate : [spare::role [$load getName]] in {next clear}} {
         lappend own [pin_name $pin]
       } elseif {![sequential [$load getMaster]]} {
         lappend gates $load
@@ -286,6 +347,15 @@ foreach catch $catches {
   } else {
     set gate [lindex $gates 0]
     set ends [concat {*}[lmap net [outputs $gate] {pin_loads $net}]]
+    if {$design} {
+      foreach pin $ends {
+        if {![string match *dbBTerm* $pin] && [$pin getInst] eq $next_gate} {
+          lappend own "[pin_name $pin] through [plain_name $gate]"
+        }
+      }
+      set ends [lmap pin $ends {expr {
+        ![string match *dbBTerm* $pin] && [$pin getInst] eq $next_gate ? [continue] : $pin}}]
+    }
     set ends [lmap pin $ends {pin_name $pin}]
     if {[llength $ends] == 1 && [string match u_ring_node.u_line_reset_sync.meta*/D [lindex $ends 0]]} {
       set path "through [plain_name $gate] to [lindex $ends 0]"
