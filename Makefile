@@ -57,6 +57,7 @@ $(FAST_DIR)/design.json: $(FAST_SOURCES)
 
 # synthesis, layout and checks of the speed grade
 -include tools/fast.mk
+-include tools/fast_checks.mk
 
 # sign-off
 EARLY_INPUT ?= build/synth/demapper.v
@@ -95,7 +96,7 @@ signoff-status: status status-synth
 signoff-fast: fast-layout fast-synth status
 	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-signoff-scripts: layout eco status
+signoff-scripts: layout eco status fast-layout
 	$(MAKE) xsim XSIM_ARGS=+test=line_reset
 	$(MAKE) xsim-cases
 	$(MAKE) scan-flush scan-flush-cases port-registers
@@ -109,6 +110,12 @@ signoff-scripts: layout eco status
 	$(MAKE) status-xsim status-xsim-cases status-scan-flush status-port-registers status-eco-check status-paths
 	$(MAKE) status-check-floorplan status-check-reset-fanout status-check-constraints status-check-cases
 	$(MAKE) views-status
+	$(MAKE) fast-scan-flush fast-scan-flush-cases fast-xsim fast-xsim-cases
+	$(MAKE) fast-port-registers fast-port-registers-cases
+	$(MAKE) fast-check-reset-fanout fast-check-reset-fanout-cases fast-check-constraints fast-check-constraints-cases
+	$(MAKE) fast-pin-check fast-pin-check-cases fast-check-floorplan fast-spare-reach fast-spare-cases
+	$(MAKE) fast-macro-clock-pins fast-macro-clock-pins-cases fast-hold-buffers fast-hold-buffers-cases
+	$(MAKE) fast-views fast-views-cases fast-ir-points
 
 # Static drop of the routed base with each bump fed at one point on its
 # nearest strap instead of over a 12 um pad, for comparison with the pad
