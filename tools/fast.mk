@@ -36,7 +36,8 @@ FAST_FLOW = $(FAST_MAKE) OPENROAD_EXE=$(PNR_EXE)
 # Scripts of the stages after placement restart the flow at their stage.
 FAST_CTS_INPUTS := $(FAST_SDC) $(FAST_SHIFT_SDC) $(CURDIR)/flow/fast/post_cts.tcl \
   $(filter-out %/post_cts.tcl,$(PNR_CTS_INPUTS))
-FAST_LATE := $(FAST_CTS_INPUTS) $(PNR_GRT_INPUTS) $(PNR_FINAL_INPUTS) $(CURDIR)/flow/routed_pictures.tcl
+FAST_LATE := $(FAST_CTS_INPUTS) $(PNR_GRT_INPUTS) $(PNR_FINAL_INPUTS) $(CURDIR)/flow/routed_pictures.tcl \
+  $(CURDIR)/flow/fast/eco.tcl
 FAST_SCRIPTS := $(FAST_CONFIG) $(PNR_CONFIG) $(CURDIR)/fast/pins.txt \
   $(filter-out %/congestion.tcl %/pictures.tcl $(FAST_LATE),$(wildcard $(CURDIR)/flow/*.tcl $(CURDIR)/flow/fast/*.tcl))
 
@@ -50,7 +51,8 @@ $(FAST_RESULTS)/1_2_yosys.sdc: $(FAST_SDC) $(FAST_SCRIPTS)
 	cp $< $@
 	rm -f $(FAST_RESULTS)/1_synth.odb
 
-.PHONY: fast-place fast-congestion fast-pictures fast-cts fast-grt fast-route fast-layout fast-summary
+.PHONY: fast-place fast-congestion fast-pictures fast-cts fast-grt fast-route fast-layout fast-summary \
+  fast-routed-pictures
 fast-place: $(FAST_RESULTS)/3_place.odb
 $(FAST_RESULTS)/3_place.odb: $(FAST_RESULTS)/1_2_yosys.v $(FAST_RESULTS)/1_2_yosys.sdc
 	$(FAST_FLOW) place
@@ -77,8 +79,12 @@ fast-route: $(FAST_RESULTS)/5_route.odb
 $(FAST_RESULTS)/5_route.odb: $(FAST_RESULTS)/5_1_grt.odb
 	$(FAST_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FAST_RESULTS)/6_final.def $(FAST_RESULTS)/6_final.odb &: $(FAST_RESULTS)/5_route.odb $(PNR_FINAL_INPUTS)
-	$(FAST_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# timing ECO on the routed database, extracted, for the last misses
+$(FAST_RESULTS)/6_1_fill.odb: $(FAST_RESULTS)/5_route.odb $(CURDIR)/flow/fast/eco.tcl
+	$(FAST_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/fast/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(FAST_RESULTS)/6_final.def $(FAST_RESULTS)/6_final.odb &: $(FAST_RESULTS)/6_1_fill.odb $(PNR_FINAL_INPUTS)
+	$(FAST_FLOW) do-6_final.sdc do-6_report
 	$(FAST_FLOW) elapsed
 
 $(FAST_RESULTS)/6_final.gds: $(FAST_RESULTS)/6_final.def
@@ -94,6 +100,10 @@ $(FAST_FINAL)/demapper.def: $(FAST_RESULTS)/6_final.def
 $(FAST_FINAL)/demapper.gds: $(FAST_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
+
+fast-routed-pictures: | $(FAST_FINAL)/demapper.def
+	QT_QPA_PLATFORM=offscreen $(FAST_MAKE) OPENROAD_EXE=$(shell command -v openroad) \
+	  NUM_CORES=3 run RUN_SCRIPT=$(CURDIR)/flow/routed_pictures.tcl RUN_LOG_NAME_STEM=routed_pictures
 
 fast-summary:
 	python3 scripts/pnr_summary.py --reports $(FAST_REPORTS) --logs $(FAST_LOGS)
