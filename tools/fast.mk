@@ -17,6 +17,9 @@ $(FAST_SYNTH)/$(TOP).v: $(FAST_DIR)/design.json tools/synth.tcl tools/fast.mk
 	grep -E 'FLOW-040|SDC-00[0-9]' $(FAST_SYNTH)/synth.log || true
 	cat $(FAST_SYNTH)/units.txt $(FAST_SYNTH)/unit_slack.txt
 
+# the placement flow names the netlist by its absolute path
+$(CURDIR)/$(FAST_SYNTH)/$(TOP).v: $(FAST_SYNTH)/$(TOP).v ;
+
 # floorplan, placement and routing of the grade
 FAST_WORK := $(CURDIR)/$(FAST_DIR)/pnr
 FAST_RESULTS := $(FAST_WORK)/results/asap7/demapper/base
@@ -26,6 +29,10 @@ FAST_NETLIST := $(CURDIR)/$(FAST_SYNTH)/$(TOP).v
 FAST_SDC := $(CURDIR)/$(FAST_SRC)/constraints/func_fast.sdc
 FAST_SHIFT_SDC := $(CURDIR)/$(FAST_SRC)/constraints/shift.sdc
 FAST_CONFIG := $(CURDIR)/flow/fast.mk
+
+# the constraints come with the patched copy
+$(FAST_SDC) $(FAST_SHIFT_SDC): $(FAST_DIR)/design.json ;
+
 FAST_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FAST_CONFIG) WORK_HOME=$(FAST_WORK) YOSYS_EXE=/bin/false \
   SYNTH_NETLIST_FILES=$(FAST_NETLIST) SDC_FILE=$(FAST_SDC) CONSTRAINTS_FILE=$(FAST_SDC) \
