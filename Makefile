@@ -78,7 +78,7 @@ SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-base signoff-eco signoff-status signoff-fast signoff-scripts
-signoff: signoff-base signoff-eco signoff-status signoff-fast signoff-scripts
+signoff: signoff-fast signoff-base signoff-eco signoff-status signoff-scripts
 
 # one whole sign-off run at a time, and a failed base does not stop the ECO
 .NOTPARALLEL: signoff
