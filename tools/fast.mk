@@ -59,7 +59,7 @@ $(FAST_RESULTS)/1_2_yosys.sdc: $(FAST_SDC) $(FAST_SCRIPTS)
 	rm -f $(FAST_RESULTS)/1_synth.odb
 
 .PHONY: fast-place fast-congestion fast-pictures fast-cts fast-grt fast-route fast-layout fast-summary \
-  fast-routed-pictures
+  fast-routed-pictures fast-bank-picture
 fast-place: $(FAST_RESULTS)/3_place.odb
 $(FAST_RESULTS)/3_place.odb: $(FAST_RESULTS)/1_2_yosys.v $(FAST_RESULTS)/1_2_yosys.sdc
 	$(FAST_FLOW) place
@@ -111,6 +111,11 @@ $(FAST_FINAL)/demapper.gds: $(FAST_RESULTS)/6_final.gds
 fast-routed-pictures: | $(FAST_FINAL)/demapper.def
 	QT_QPA_PLATFORM=offscreen $(FAST_MAKE) OPENROAD_EXE=$(shell command -v openroad) \
 	  NUM_CORES=3 run RUN_SCRIPT=$(CURDIR)/flow/routed_pictures.tcl RUN_LOG_NAME_STEM=routed_pictures
+
+# the output bank over the placed cells, and its nets to the pins
+fast-bank-picture:
+	QT_QPA_PLATFORM=offscreen $(FAST_MAKE) OPENROAD_EXE=$(shell command -v openroad) \
+	  NUM_CORES=3 run RUN_SCRIPT=$(CURDIR)/scripts/fast_picture.tcl RUN_LOG_NAME_STEM=bank_picture
 
 fast-summary:
 	python3 scripts/pnr_summary.py --reports $(FAST_REPORTS) --logs $(FAST_LOGS)
