@@ -3,6 +3,9 @@
 include $(dir $(DESIGN_CONFIG))config.mk
 
 # floorplan
+# the grid of the base with a riser of the missing rail at each end of the
+# macro rows, placed between the M7 pins of the pin list
+export PDN_TCL = $(DESIGN_DIR)/fast/pdn.tcl
 export FOOTPRINT_TCL = $(DESIGN_DIR)/fast/pins.tcl
 export FAST_PIN_LIST = $(DESIGN_DIR)/../fast/pins.txt
 export POST_TAPCELL_TCL = $(DESIGN_DIR)/fast/floorplan_post.tcl
@@ -27,3 +30,8 @@ export PCS_PIN_SIDE = south
 # margin there, its repair pads a thousand scan inputs for a dozen ends.
 export HOLD_SLACK_MARGIN = 10
 export FAST_ECO_HOLD_MARGIN = 0
+
+# Scan shift's removal checks at the reset synchronizers lost 9.5 ps from the
+# placement estimate to the extracted layout in the second layout of the
+# grade (+0.5 ps at FF), so their delay buffers are sized to 20 ps.
+export SHIFT_REMOVAL_MARGIN = 20
