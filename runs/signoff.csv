@@ -40,6 +40,26 @@ demapper_eco,synth_cells,50532
 demapper_eco,timed_endpoints,54416
 demapper_eco,wire_length_um,501320
 demapper_eco,workload_power_mw,76.6714
+demapper_fast,bench_blocks_per_cycle,5.83
+demapper_fast,bench_cycles,147614
+demapper_fast,bench_latency_cycles,19
+demapper_fast,bench_overhead_wait_cycles,26
+demapper_fast,bench_traffic_end_ns,64994.2
+demapper_fast,bench_traffic_start_ns,25053.3
+demapper_fast,cell_area_um2,9626.27
+demapper_fast,core_area_um2,23661.8
+demapper_fast,die_area_um2,24340.3
+demapper_fast,excepted_endpoints,1120
+demapper_fast,exceptions,23
+demapper_fast,hold_slack_ns,0.009249
+demapper_fast,max_delays_ns,4.496
+demapper_fast,period_ns,0.748
+demapper_fast,power_mw,96.4725
+demapper_fast,setup_slack_ns,0.062964
+demapper_fast,synth_cells,50873
+demapper_fast,timed_endpoints,54420
+demapper_fast,wire_length_um,478822
+demapper_fast,workload_power_mw,94.8725
 demapper_status,bench_blocks_per_cycle,5.83
 demapper_status,bench_cycles,147554
 demapper_status,bench_latency_cycles,19
