@@ -265,7 +265,7 @@ The speed grade of release 2.0 was reviewed in the same way, by reading the requ
      - The draft scaled the drop by total power, to about 2.75%. The drop at the south edge follows the cells in that strip (1.41% at 86 mW on the base, 2.25% at 87 mW on the ECO revision), and this grade puts its output bank there. Denser M8 straps and more rail vias cannot be built, because M8 and M9 already carry the widest straps at their minimum spacing, and new M7 risers under the bank would fall on the ``pcs_*`` pin tracks. The released limits add 0.65 mW to each SRAM, which at 748 ps would put each one at 3.55 mW against the specified 3 mW.
      - serious
      - The drop is budgeted from a run on the first placement. Only the output registers and their drivers stand south of the first feed row, the M8 and M9 grid is kept, and any added riser is placed from the pin list. The grade's limits add 0.1 mW to each SRAM, which draws about 2.9 mW by its Liberty.
-     - ``signoff run --only power,ir`` on the first placed layout and on the first routed layout, the drop fed at one point per bump, and the sign-off power report with each SRAM at 3 mW or more.
+     - ``power`` and ``ir`` of the first routed layout (the command extracts routed wires first, and refused the placed DEF of the first layout and again that of the released one), the drop fed at one point per bump (``make fast-ir-points``) on the second and third layouts, and the sign-off power report with each SRAM at 3 mW or more. The third layout adds a riser of the missing rail at each end of the macro rows, placed between the M7 pins of the pin list.
    * - R36
      - A configuration copied whole from ``signoff/demapper_status.toml`` keeps the goal of at most 80 mW on the power less 10.4 mW, which the workload at 748 ps (about 95 mW) misses. It also keeps the ECO's goal of at most 3% of cells changed, which a new synthesis and layout against the release 1.3 start miss at nearly 100%. The verdict is SIGNOFF FAIL on goals of other revisions.
      - serious

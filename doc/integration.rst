@@ -3,7 +3,7 @@ Integration notes
 
 The demapper is a hard block of 183.978 by 132.3 um, placed with its west edge against the FEC decoder. There is one per line port, so the chip carries two. It ships in two revisions from the same RTL, the same macro placement and the same clock tree. The base has its output bus on the east edge, for a client FEC encoder to the east. The ECO moves the output bus to the south edge and takes wider port budgets, for an encoder to the south. Ports, the ring protocol and the registers are described in :doc:`interface`.
 
-These notes describe release 1.3, whose databases are built from commit 8389af4. Its base revision and the release 1.2 form of its ECO revision are those of release 1.2 (commit 830c041), rebuilt byte for byte, and the ECO revision that the chip carries is release 1.3, a change of metal and vias only on the release 1.2 ECO database (`Release 1.3 of the ECO revision`_). Release 1.2 differs from release 1.1 (commit 7580c69, databases from commit 9ecc6bb) in 48 clusters of spare cells for changes of metal and vias only, in the tap of the macro clock branch that the new placement called for, and in the layout that follows from them. Pins, outline, macro placement, supply grid, scan plan and clock plan are unchanged, and so are the RTL and the constraints. Timing, power and drop figures come from the whole sign-off runs of the clean-checkout build of commit 8389af4. The clock and port register figures come from the project's port register script on the same databases. Release 2.0 adds a second speed grade of the ECO revision, for a line clock of 748 ps, laid out anew under the same pins and outline from commit e198e70 (`Speed grade at 1.336 GHz, release 2.0`_).
+These notes describe release 1.3, whose databases are built from commit 8389af4. Its base revision and the release 1.2 form of its ECO revision are those of release 1.2 (commit 830c041), rebuilt byte for byte, and the ECO revision that the chip carries is release 1.3, a change of metal and vias only on the release 1.2 ECO database (`Release 1.3 of the ECO revision`_). Release 1.2 differs from release 1.1 (commit 7580c69, databases from commit 9ecc6bb) in 48 clusters of spare cells for changes of metal and vias only, in the tap of the macro clock branch that the new placement called for, and in the layout that follows from them. Pins, outline, macro placement, supply grid, scan plan and clock plan are unchanged, and so are the RTL and the constraints. Timing, power and drop figures come from the whole sign-off runs of the clean-checkout build of commit 8389af4. The clock and port register figures come from the project's port register script on the same databases. Release 2.0 adds a second speed grade of the ECO revision, for a line clock of 748 ps, laid out anew under the same pins and outline from commit a11bca8 (`Speed grade at 1.336 GHz, release 2.0`_).
 
 Outline and pins
 ----------------
@@ -300,7 +300,7 @@ The ECO is a scripted stage on the routed database of the base, so it is rebuilt
 Speed grade at 1.336 GHz, release 2.0
 -------------------------------------
 
-Release 2.0 is the revision that the chip carries, at a line clock of 748 ps (1.336 GHz) in place of 931 ps. It has the function of release 1.3, and its pins, outline and macro placement are those of the ECO revision: every pin has the shape and place that it has in the routed ECO 1.3 database (sign-off ``frozen`` on ports, pins, pin order and outline, and ``make fast-pin-check`` on all 1,146 pins and their 1,204 shapes). It is laid out anew, so its cells, clock tree, scan chains and wires are its own, and the chip takes it as another block of the same footprint. The figures below come from the clean-checkout build of commit e198e70 and its whole sign-off run.
+Release 2.0 is the revision that the chip carries, at a line clock of 748 ps (1.336 GHz) in place of 931 ps. It has the function of release 1.3, and its pins, outline and macro placement are those of the ECO revision: every pin has the shape and place that it has in the routed ECO 1.3 database (sign-off ``frozen`` on ports, pins, pin order and outline, and ``make fast-pin-check`` on all 1,146 pins and their 1,204 shapes). It is laid out anew, so its cells, clock tree, scan chains and wires are its own, and the chip takes it as another block of the same footprint. The figures below come from the clean-checkout build of commit a11bca8 and its whole sign-off run.
 
 .. list-table:: What differs for the chip
    :header-rows: 1
@@ -322,16 +322,22 @@ Release 2.0 is the revision that the chip carries, at a line clock of 748 ps (1.
      - the same
    * - mean clock arrival at the registers (SS, sign-off)
      - 249.0 ps on ``line_clk``, 170.6 ps on ``ring_clk`` (port register script, SS)
-     - 243.9 ps on ``line_clk``, 162.7 ps on ``ring_clk`` (port register script, SS), the port registers within 7.0 ps of the mean; hold at the ports at least +18.8 ps in and +27.5 ps out (FF)
+     - 242.8 ps on ``line_clk``, 161.8 ps on ``ring_clk`` (port register script, SS), the port registers within 4.4 ps of the mean; hold at the ports at least +18.3 ps in and +22.2 ps out (FF)
    * - latest ``pcs_*`` output, from the mean arrival (SS)
      - 304.1 ps of 512
-     - 175.4 ps of 309, 133.6 ps of setup slack left (``pcs_block[221]``)
+     - 174.0 ps of 309, 135.0 ps of setup slack left (``pcs_block[469]``)
    * - power in the bench's workload (TT, each SRAM at 3 mW)
      - 87.1 mW
-     - 96.2 mW, of which 48.2 mW in the SRAMs, 7.4 mW in the clock network and 2.1 mW leakage
+     - 96.5 mW, of which 48.2 mW in the SRAMs, 7.4 mW in the clock network and 2.1 mW leakage
    * - static drop with the bumps as 12 um pads
      - VDD 2.25%, VSS 1.35%
-     - VDD 2.95% at a gearbox register (118.8, 98.0 um), VSS 2.53% at a clock buffer (24.4, 104.8 um)
+     - VDD 2.03% at a hold buffer on the west edge (1.5, 36.5 um), VSS 1.61% at a clock buffer (74.2, 36.7 um)
+   * - static drop with each bump fed at one point
+     - not in its record
+     - VDD 2.41%, VSS 2.13% (``make fast-ir-points``)
+   * - supply grid
+     - the base's grid
+     - the base's grid and one more M7 riser at each end of the macro rows: VDD at x = 118.02 to 118.18 um, VSS at x = 24.72 to 24.88 um, the whole height of the core
    * - scan chains
      - those of the base
      - eight chains of 1,748 to 1,749 flops on ``line_clk`` and 394 on ``ring_clk``, stitched by this layout's placement
@@ -339,4 +345,4 @@ Release 2.0 is the revision that the chip carries, at a line clock of 748 ps (1.
      - ``make views-status``, ``build/views/status``
      - ``make fast-views``, ``build/fast/views``
 
-The output registers, the inverter behind each and the buffer that drives each ``pcs_*`` pin stand in an exclusive region south of the first row of bumps (y = 9.4 um), from the east end of the south macro row to the east edge. The spare cells are the 48 clusters of release 1.2 at the same grid places, all idle. The line reset catch of release 1.3 is a synthesized ``DFFASRHQNx1``, ``u_ring_node.line_reset_caught``, outside the scan chains. Each corner's Liberty view is written in a session with that corner alone, as for the other revisions, so the fast view carries the fast corner's clock-to-output. The views are timed with the grade's constraints, ``func_fast`` and ``shift``. Hold inside the block is at least 9.3 ps in ``func_fast`` at FF, but the removal check of the line reset synchronizer's first stage in ``shift`` is met by only 0.5 ps at FF, from ``line_rst_n``, which the chip's flat timing of the test mode must allow for. The drop leaves 0.05 points of the 3% limit on ``VDD``, so the chip must provide the bumps as pads of at least the 12 um that the analysis assumes.
+The output registers, the inverter behind each and the buffer that drives each ``pcs_*`` pin stand in an exclusive region south of the first row of bumps (y = 9.4 um), from the east end of the south macro row to the east edge. The spare cells are the 48 clusters of release 1.2 at the same grid places, all idle. The line reset catch of release 1.3 is a synthesized ``DFFASRHQNx1``, ``u_ring_node.line_reset_caught``, outside the scan chains. Each corner's Liberty view is written in a session with that corner alone, as for the other revisions, so the fast view carries the fast corner's clock-to-output. The views are timed with the grade's constraints, ``func_fast`` and ``shift``. Hold inside the block is at least 9.2 ps at FF in ``func_fast`` and ``shift``, on scan inputs, and the removal check of the line reset synchronizer's first stage in ``shift`` has +18.6 ps at FF. The drop stays under the 3% limit on both rails whether each bump is taken as a 12 um pad or as a single point.

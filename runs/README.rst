@@ -297,5 +297,50 @@ Each row is one run of the flow that decided something. Placement runs use ideal
      - n/a
      - 0 router, 0 DRC
      - 9,561
+   * - :doc:`release_2_0`, trial synthesis at 748 ps
+     - 36c6922
+     - synthesis
+     - -21 (layout estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,607
+   * - :doc:`release_2_0`, first layout at 748 ps, no hold margin
+     - 3d40baf
+     - signed off but for ``record``; reset fan-out check failed (chain 7 ended behind a cleared stage)
+     - +73.1 placed, +64.7 (SS, sign-off)
+     - 0
+     - +6.1 func_fast, +5.6 shift (FF)
+     - 3 (M4 1, M6 2)
+     - 0 router, 0 DRC
+     - 9,688
+   * - :doc:`release_2_0`, ECO stage with a 10 ps hold margin, on a copy
+     - uncommitted state before b824272, margin 10 ps
+     - routed, not signed off
+     - +56.8 (SS, flow)
+     - 0
+     - +10.7 func_fast (FF, flow)
+     - n/a (4,877 nets routed again)
+     - 0 router
+     - not kept
+   * - :doc:`release_2_0`, second layout, ``make -k signoff`` from a clean checkout (stopped by a machine shutdown in the fourth sign-off run)
+     - e198e70
+     - SIGNOFF PASS; drop fed at one point per bump 3.42% / 3.22%, over the limit
+     - +43.3 (SS, routed)
+     - 0
+     - +9.3 func_fast, +0.5 shift removal (FF)
+     - 3 (M4 1, M6 2)
+     - 0 router, 0 DRC in 91 windows (default and seed 1)
+     - 9,579
+   * - :doc:`release_2_0`, third layout (row-end risers, 20 ps removal margin), ``make -k signoff`` from a clean checkout
+     - a11bca8
+     - signed off, SIGNOFF PASS; drop 2.03% / 1.61% with pads, 2.41% / 2.13% fed at one point per bump
+     - +76.8 placed, +63.0 (SS, routed)
+     - 0
+     - +9.2 func_fast and shift, +18.6 shift removal (FF)
+     - 3 (M3 1, M6 2)
+     - 0 router, 0 DRC in 159 windows (default and seeds 1 to 4)
+     - 9,626
 
-``signoff.csv`` beside this table holds the figures of the latest clean-checkout run's three sign-off runs (release 1.3, commit 8389af4: base, ECO and ``demapper_status``), written by ``signoff run --record``. Later runs are compared with it.
+``signoff.csv`` beside this table holds the figures of the latest clean-checkout run's four sign-off runs (release 2.0, commit a11bca8: ``demapper_fast``, base, ECO and ``demapper_status``), written by ``signoff run --record``. Later runs are compared with it.
