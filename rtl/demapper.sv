@@ -33,7 +33,10 @@ module demapper #(
 
   // resets
 
+  // line_rst is also the asynchronous set of the ring node's line reset catch
+  /* verilator lint_off SYNCASYNCNET */
   logic line_rst;
+  /* verilator lint_on SYNCASYNCNET */
   logic ring_rst;
 
   reset_sync u_line_reset (

@@ -145,15 +145,26 @@ module frame_lock #(
   logic [12:0]           index;
   logic [12:0]           index_next;
   logic [12:0]           index_step;
-  logic                  fresh;
+  logic [12:0]           index_advance;
   logic                  hit;
   logic                  at_marker;
+  logic                  marker_ahead;
+  logic [GROUP_BITS-1:0] offset_group;
+  logic [12:0]           restart_count;
   logic [SLOT_BITS-1:0]  lowest;
 
-  assign fresh = match_group == group;
   assign hit = match[offset[SLOT_BITS-1:0]];
   assign at_marker = index == {12'd0, zero_offset};
   assign index_step = (index == LAST_WORD) ? 13'd0 : index + 13'd1;
+  assign index_advance = capture_valid ? index_step : index;
+  assign offset_group = offset[6-:GROUP_BITS];
+  assign restart_count = {12'd0, capture_valid};
+
+  // The compare runs a cycle ahead of the test, so group follows compared
+  // words: a search window ends when its last word is compared. Locked, only
+  // the marker word is compared with the locked group, so that the word
+  // after a loss is compared with group 0.
+  assign marker_ahead = index_advance == (zero_offset ? 13'd0 : LAST_WORD);
 
   always_comb begin
     lowest = '0;
@@ -177,19 +188,24 @@ module frame_lock #(
 
     case (state)
       SEARCH: begin
-        if (test_valid && fresh) begin
-          if (|match) begin
-            state_next = CONFIRM;
-            offset_next = {match_group, lowest};
-            zero_offset_next = (match_group == '0) && match[0];
-            confirmed_next = 1'b0;
-            rebase = 1'b1;
-          end else if (search_count == LAST_WORD) begin
+        // the first word after a reset is counted, though not tested
+        if (capture_valid) begin
+          if (search_count == LAST_WORD) begin
             group_next = group + 1'b1;
             search_count_next = '0;
           end else begin
             search_count_next = search_count + 13'd1;
           end
+        end
+
+        // a match takes back a group advance made for the next word
+        if (test_valid && |match) begin
+          state_next = CONFIRM;
+          group_next = match_group;
+          offset_next = {match_group, lowest};
+          zero_offset_next = (match_group == '0) && match[0];
+          confirmed_next = 1'b0;
+          rebase = 1'b1;
         end
       end
 
@@ -197,9 +213,10 @@ module frame_lock #(
         if (event_valid && at_marker) begin
           if (!hit) begin
             state_next = SEARCH;
-            search_count_next = '0;
+            search_count_next = restart_count;
           end else if (confirmed) begin
             state_next = LOCKED;
+            group_next = '0;
             misses_next = '0;
           end else begin
             confirmed_next = 1'b1;
@@ -209,13 +226,14 @@ module frame_lock #(
 
       // locked
       default: begin
+        group_next = marker_ahead ? offset_group : '0;
         if (event_valid && at_marker) begin
           if (hit) begin
             misses_next = '0;
           end else if (misses == 2'd2) begin
             state_next = SEARCH;
             group_next = '0;
-            search_count_next = '0;
+            search_count_next = restart_count;
             misses_next = '0;
             loss_next = 1'b1;
           end else begin
@@ -235,10 +253,8 @@ module frame_lock #(
       end else begin
         index_next = {12'd0, zero_offset_next};
       end
-    end else if (capture_valid) begin
-      index_next = index_step;
     end else begin
-      index_next = index;
+      index_next = index_advance;
     end
   end
 
