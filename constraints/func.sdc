@@ -86,14 +86,17 @@ set_max_delay -ignore_clock_latency $line_period -from [get_ports ring_rst_n] -t
 set_false_path -hold -from [get_ports {line_rst_n ring_rst_n}]
 
 # crossings between line_clk and ring_clk
-# the request and acknowledge toggles and the line reset status each enter
-# the other clock through a two-flop synchronizer. They are bounded to one
-# line period, which holds the handshake latency that the shadow age limit
-# allows for, and have no hold check because the clocks have no phase.
+# the request and acknowledge toggles each enter the other clock through a
+# two-flop synchronizer. The line reset state sets the ring node's catch
+# asynchronously, and the set-to-output arc carries on to the synchronizer's
+# first stage. They are bounded to one line period, which holds the
+# handshake latency that the shadow age limit allows for, and have no hold
+# check because the clocks have no phase.
 set crossing_bound $line_period
 set request [list -from [get_cells {u_ring_node.request$*}] -to [get_pins {u_ring_node.u_request_sync.meta*/D}]]
 set acknowledge [list -from [get_cells {u_ring_node.acknowledge$*}] -to [get_pins {u_ring_node.u_acknowledge_sync.meta*/D}]]
-set line_status [list -from [get_cells {u_line_reset.retime2$*}] -to [get_pins {u_ring_node.u_line_reset_sync.meta*/D}]]
+set line_status [list -from [get_cells {u_line_reset.retime2$*}] \
+    -to [get_pins {u_ring_node.line_reset_caught$*/SETN u_ring_node.u_line_reset_sync.meta*/D}]]
 set_max_delay -ignore_clock_latency $crossing_bound {*}$request
 set_false_path -hold {*}$request
 set_max_delay -ignore_clock_latency $crossing_bound {*}$acknowledge

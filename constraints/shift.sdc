@@ -16,9 +16,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # test controls
-# shift holds scan_en high, which opens every clock gate and selects the scan
-# inputs, and test_mode high, which takes the reset pins past their synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode high takes the reset pins past their synchronizers. scan_en is
+# left free, so that its paths to every scan enable and clock gate test
+# enable are timed against its budget, with the capture paths beside them.
 set_case_analysis 1 [get_ports test_mode]
 
 # outside drivers and loads (fF)
@@ -57,7 +57,8 @@ set_output_delay {*}$ring_outside -min 0 $ring_out
 set crossing_bound 931
 set request [list -from [get_cells {u_ring_node.request$*}] -to [get_pins {u_ring_node.u_request_sync.meta*/D}]]
 set acknowledge [list -from [get_cells {u_ring_node.acknowledge$*}] -to [get_pins {u_ring_node.u_acknowledge_sync.meta*/D}]]
-set line_status [list -from [get_ports line_rst_n] -to [get_pins {u_ring_node.u_line_reset_sync.meta*/D}]]
+set line_status [list -from [get_ports line_rst_n] \
+    -to [get_pins {u_ring_node.line_reset_caught$*/SETN u_ring_node.u_line_reset_sync.meta*/D}]]
 set snapshot [list -from [get_cells {u_ring_node.snapshot[*]*}] -to [get_pins {u_ring_node.shadow[*]*/D}]]
 set_max_delay -ignore_clock_latency $crossing_bound {*}$request
 set_false_path -hold {*}$request

@@ -16,9 +16,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # test controls
-# shift holds scan_en high, which opens every clock gate and selects the scan
-# inputs, and test_mode high, which takes the reset pins past their synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode high takes the reset pins past their synchronizers. scan_en is
+# left free, so that its paths to every scan enable and clock gate test
+# enable are timed against its budget, with the capture paths beside them.
 set_case_analysis 1 [get_ports test_mode]
 
 # outside drivers and loads (fF)
