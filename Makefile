@@ -16,32 +16,28 @@ include tools/synth.mk
 # top-level timing ECO on the routed base
 -include tools/eco.mk
 
-# Release 1.3 of the ECO revision: its RTL, bench and constraint changes are
-# patches, applied here to a copy of the frozen sources.
-STATUS_DIR := build/status
-STATUS_SRC := $(STATUS_DIR)/src
-STATUS_PATCHES := $(addprefix eco/status/,rtl.patch snapshot_assertion.patch constraints.patch tb.patch)
-STATUS_SOURCES := design.json eco/status/design_json.py $(STATUS_PATCHES) \
-  $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv constraints/*.sdc)
+# The bench of the base and ECO revisions is the locked testbench with the
+# release 1.3 patches (the short line reset run and the snapshot assertion),
+# applied here to a copy of the sources.
+SRC_DIR := build/src
+BENCH_PATCHES := $(addprefix eco/status/,snapshot_assertion.patch tb.patch)
+SRC_SOURCES := design.json scripts/design_copy.py $(BENCH_PATCHES) \
+  $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv)
 
-.PHONY: status-src
-status-src: $(STATUS_DIR)/design.json
-$(STATUS_DIR)/design.json: $(STATUS_SOURCES)
-	rm -rf $(STATUS_SRC)
-	mkdir -p $(STATUS_SRC)
-	cp -r rtl tb model constraints $(STATUS_SRC)/
-	for patch in $(STATUS_PATCHES); do patch -s -d $(STATUS_SRC) -p1 < $$patch || exit 1; done
-	python3 eco/status/design_json.py design.json $(STATUS_SRC) > $@
+.PHONY: src
+src: $(SRC_DIR)/design.json
+$(SRC_DIR)/design.json: $(SRC_SOURCES)
+	rm -rf $(SRC_DIR)
+	mkdir -p $(SRC_DIR)
+	cp -r rtl tb model $(SRC_DIR)/
+	for patch in $(BENCH_PATCHES); do patch -s -d $(SRC_DIR) -p1 < $$patch || exit 1; done
+	python3 scripts/design_copy.py design.json $(SRC_DIR) > $@
 
-# synthesis of the patched RTL, the metal-only change and its checks
--include tools/status.mk
--include tools/status_checks.mk
-
-# Release 2.0, the speed grade at 1.336 GHz, laid out anew from the RTL of
-# release 1.3: its own patched copy, constraints and design.json.
+# Release 2.0, the speed grade at 1.336 GHz, laid out anew: its own copy of
+# the sources with the bench patches, constraints and design.json.
 FAST_DIR := build/fast
 FAST_SRC := $(FAST_DIR)/src
-FAST_PATCHES := $(addprefix eco/status/,rtl.patch snapshot_assertion.patch tb.patch)
+FAST_PATCHES := $(BENCH_PATCHES)
 FAST_SOURCES := design.json fast/design_json.py $(FAST_PATCHES) $(wildcard fast/constraints/*.sdc) \
   $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv)
 
@@ -63,7 +59,7 @@ $(FAST_DIR)/design.json: $(FAST_SOURCES)
 EARLY_INPUT ?= build/synth/demapper.v
 
 .PHONY: bench signoff early
-bench:
+bench: src
 	signoff run $(CONFIG) -j $(THREADS) --only design,bench
 
 # Every level from the checkout to GDS, the ECO included, then the sign-off
@@ -72,44 +68,36 @@ bench:
 # renews runs/signoff.csv, and SIGNOFF_THREADS sets the command's cores
 # without changing the threads of synthesis.
 ECO_CONFIG ?= signoff/demapper_eco.toml
-STATUS_CONFIG ?= signoff/demapper_status.toml
 FAST_SIGNOFF_CONFIG ?= signoff/demapper_fast.toml
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-base signoff-eco signoff-status signoff-fast signoff-scripts
-signoff: signoff-fast signoff-base signoff-eco signoff-status signoff-scripts
+.PHONY: signoff-base signoff-eco signoff-fast signoff-scripts
+signoff: signoff-fast signoff-base signoff-eco signoff-scripts
 
 # one whole sign-off run at a time, and a failed base does not stop the ECO
 .NOTPARALLEL: signoff
 
-signoff-base: layout
+signoff-base: layout src
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-signoff-eco: eco
+signoff-eco: eco src
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-signoff-status: status status-synth
-	signoff run $(STATUS_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-
-# the grade's pins are held against the routed ECO 1.3 database
-signoff-fast: fast-layout fast-synth status
+# the grade's pins are held against the routed ECO database
+signoff-fast: fast-layout fast-synth eco
 	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-signoff-scripts: layout eco status fast-layout
-	$(MAKE) xsim XSIM_ARGS=+test=line_reset
-	$(MAKE) xsim-cases
+signoff-scripts: layout eco fast-layout
+	$(MAKE) xsim-handshake xsim-cases xsim-handshake-cases
 	$(MAKE) scan-flush scan-flush-cases port-registers
-	$(MAKE) check-reset-fanout RESET_FANOUT_DEF=$(PNR_FINAL)/demapper.def
+	$(MAKE) check-reset-fanout catch-cases RESET_FANOUT_DEF=$(PNR_FINAL)/demapper.def
 	$(MAKE) check-reset-fanout-cases
 	$(MAKE) eco-check eco-check-cases eco-port-registers
 	$(MAKE) spare-cases spare-reach
 	$(MAKE) spare-reach SPARE_REACH_DEF=build/eco/final/demapper.def
 	$(MAKE) macro-clock-pins eco-macro-clock-pins hold-buffers
 	$(MAKE) views check-views-edge-cases
-	$(MAKE) status-xsim status-xsim-cases status-scan-flush status-port-registers status-eco-check status-paths
-	$(MAKE) status-check-floorplan status-check-reset-fanout status-check-constraints status-check-cases
-	$(MAKE) views-status
 	$(MAKE) fast-scan-flush fast-scan-flush-cases fast-xsim fast-xsim-cases
 	$(MAKE) fast-port-registers fast-port-registers-cases
 	$(MAKE) fast-check-reset-fanout fast-check-reset-fanout-cases fast-check-constraints fast-check-constraints-cases

@@ -11,6 +11,10 @@ ARCS = [
     ("rx_data0[0]", "line_clk", "setup_rising"),
     ("rx_data0[0]", "line_clk", "hold_rising"),
     ("pcs_valid[0]", "line_clk", "rising_edge"),
+    ("scan_en", "line_clk", "setup_rising"),
+    ("scan_en", "line_clk", "hold_rising"),
+    ("scan_en", "ring_clk", "setup_rising"),
+    ("scan_en", "ring_clk", "hold_rising"),
 ]
 
 failures = 0

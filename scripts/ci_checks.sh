@@ -25,20 +25,17 @@ step() {
     fi
 }
 
-# rtl, testbench, coverage and mutants
-step function signoff run $config --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-function
-
-# the patched copy of release 1.3: its design, lock and bench
-step status_function bash -c "make status-src && signoff run signoff/demapper_status.toml --only lock,design,bench -j $jobs --out build/signoff/ci-status"
+# rtl, testbench, coverage and mutants, from the copy with the bench patches
+step function bash -c "make src && signoff run $config --only lock,design,bench,coverage,mutants -j $jobs --out build/signoff/ci-function"
 
 # the speed grade's patched copy: its design, lock and bench at 748 ps
 step fast_function bash -c "make fast-src && signoff run signoff/demapper_fast.toml --only lock,design,bench -j $jobs --out build/signoff/ci-fast"
 
-# four-state simulation: no control output unknown after reset
-step four_state make xsim XSIM_ARGS=+test=line_reset
+# four-state simulation: no control output and no handshake state unknown after reset
+step four_state make xsim-handshake
 
-# the unknown-output checker refuses a bad input
-step four_state_case make xsim-cases
+# the unknown-output and handshake checkers refuse a bad input
+step four_state_case make xsim-cases xsim-handshake-cases
 
 # synthesis, floorplan, grid, scan and global placement with the flow's checks
 step placement make pnr-ci

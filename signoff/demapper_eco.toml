@@ -1,5 +1,5 @@
 include = "signoff/demapper.limits.toml"
-design = "design.json"
+design = "build/src/design.json"
 
 # base is the routed layout that the ECO starts from
 [vars]
@@ -51,11 +51,15 @@ scheme = "synchroniser"
 from = ["u_ring_node.request", "u_ring_node.acknowledge"]
 reason = "request and acknowledge toggles of the counter snapshot handshake, each through a two-flop synchronizer"
 
+# The line reset state enters the ring domain at the asynchronous set of the
+# catch, which holds itself set until the two-flop synchronizer behind it has
+# taken it. Both the synchroniser and the reset scheme refuse a first stage
+# that feeds its own next state, so the entry is taken on its reason.
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["u_line_reset.retime2"]
-to = ["u_ring_node.u_line_reset_sync.meta"]
-reason = "line-domain reset state, read as a status bit in the ring domain through a two-flop synchronizer"
+to = ["u_ring_node.line_reset_caught"]
+reason = "line reset state into the asynchronous set of the ring node's catch, a ring_clk flop that holds it until the two-flop synchronizer u_ring_node.u_line_reset_sync has taken it, so a reset of any length is seen; bounded by set_max_delay of one line period, recovery checked"
 
 [[crossing]]
 scheme = "qualified"

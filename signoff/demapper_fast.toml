@@ -1,14 +1,14 @@
 include = "signoff/demapper_fast.limits.toml"
 design = "build/fast/design.json"
 
-# Release 2.0, the speed grade at 748 ps: the RTL of release 1.3 from the
-# patched copy under build/fast, synthesized and laid out anew, with the
-# pins of the routed ECO revision of release 1.3
+# Release 2.0, the speed grade at 748 ps: the RTL and bench from the copy
+# under build/fast, synthesized and laid out anew, with the pins of the
+# routed ECO revision
 [vars]
 netlist = "build/fast/synth/demapper.v"
 layout = "build/fast/final/demapper.def"
 stream = "build/fast/final/demapper.gds"
-start = "build/status/final/demapper.def"
+start = "build/eco/final/demapper.def"
 
 [files]
 synth = "$netlist"

@@ -1,4 +1,4 @@
-# The speed grade's catch wired wrong, written to FAST_CASE_OUT as a DEF.
+# The line reset catch wired wrong, written to FAST_CASE_OUT as a DEF.
 # FAST_CASE=set moves its set pin onto the uninverted line reset, and
 # FAST_CASE=output puts the gate in front of the synchronizer's second stage
 # on its output as well. CHECK_CATCH names the catch's RTL instance.
