@@ -69,12 +69,12 @@ fast-port-registers:
 	$(call fast_period_check,$(FAST_SDC),$(FAST_RESULTS)/$(FAST_PORT_SDC))
 	$(FAST_PORT_REGISTERS) RUN_SCRIPT=$(CURDIR)/scripts/port_registers.tcl RUN_LOG_NAME_STEM=port_registers
 
-# The period check must refuse the constraints of release 1.3, and the check
+# The period check must refuse the constraints of the ECO revision, and the check
 # a port register clocked from the root of the line clock.
 fast-port-registers-cases:
 	@$(call fast_inputs,$(FAST_RESULTS)/6_final.odb $(FAST_RESULTS)/6_final.sdc $(FAST_RESULTS)/6_final.spef)
 	mkdir -p $(FAST_CHECKS)
-	! ( $(call fast_period_check,$(FAST_SDC),$(STATUS_RESULTS)/6_1_fill.sdc) )
+	! ( $(call fast_period_check,$(FAST_SDC),$(ECO_RESULTS)/6_1_fill.sdc) )
 	! $(FAST_PORT_REGISTERS) RUN_SCRIPT=$(CURDIR)/tests/cases/fast_port_root.tcl \
 	  RUN_LOG_NAME_STEM=port_registers_root LOG_DIR=$(FAST_CHECKS_PATH) > $(FAST_CHECKS)/port_registers_root_run.log 2>&1
 	grep '^port case' $(FAST_CHECKS)/port_registers_root.log
@@ -127,20 +127,20 @@ fast-check-constraints-cases:
 	  > $(FAST_CHECKS)/check_constraints_unmatched_run.log 2>&1
 	grep 'FLW-0831' $(FAST_CHECKS)/check_constraints_unmatched.log
 
-# Pins and macros of the grade against the routed ECO 1.3 database, every
-# pin shape included. The grade is laid out anew, so its cells and clock
-# tree are not compared. Both snapshots are written on every run, since the
-# ECO 1.3 database is read where it stands and never made here.
+# Pins and macros of the grade against the routed ECO database, every pin
+# shape included. The grade is laid out anew, so its cells and clock tree
+# are not compared. Both snapshots are written on every run, since the ECO
+# database is read where it stands and never made here.
 FAST_PIN_DIR := $(FAST_CHECKS)/pin_check
 FAST_SNAPSHOT = SNAPSHOT_PIN_SHAPES=1 $(FAST_CHECK) $(CURDIR)/eco/snapshot.tcl
-FAST_STATUS_SNAPSHOT = mkdir -p $(FAST_PIN_DIR); \
-  SNAPSHOT_DB=$(STATUS_RESULTS)/6_final.odb SNAPSHOT_OUT=$(FAST_PIN_DIR)/status.snapshot $(FAST_SNAPSHOT) \
-  > $(FAST_PIN_DIR)/status_snapshot.log 2>&1 || { tail -n 20 $(FAST_PIN_DIR)/status_snapshot.log; exit 1; }
-FAST_PIN_COMPARE = CHECK_PINS=all CHECK_BASE=$(FAST_PIN_DIR)/status.snapshot $(ECO_COMPARE)
+FAST_ECO_SNAPSHOT = mkdir -p $(FAST_PIN_DIR); \
+  SNAPSHOT_DB=$(ECO_RESULTS)/6_final.odb SNAPSHOT_OUT=$(FAST_PIN_DIR)/eco.snapshot $(FAST_SNAPSHOT) \
+  > $(FAST_PIN_DIR)/eco_snapshot.log 2>&1 || { tail -n 20 $(FAST_PIN_DIR)/eco_snapshot.log; exit 1; }
+FAST_PIN_COMPARE = CHECK_PINS=all CHECK_BASE=$(FAST_PIN_DIR)/eco.snapshot $(ECO_COMPARE)
 
 fast-pin-check:
-	@$(call fast_inputs,$(FAST_RESULTS)/6_final.odb $(STATUS_RESULTS)/6_final.odb)
-	$(FAST_STATUS_SNAPSHOT)
+	@$(call fast_inputs,$(FAST_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb)
+	$(FAST_ECO_SNAPSHOT)
 	SNAPSHOT_DB=$(FAST_RESULTS)/6_final.odb SNAPSHOT_OUT=$(FAST_PIN_DIR)/fast.snapshot $(FAST_SNAPSHOT) \
 	  > $(FAST_PIN_DIR)/fast_snapshot.log 2>&1 || { tail -n 20 $(FAST_PIN_DIR)/fast_snapshot.log; exit 1; }
 	CHECK_ECO=$(FAST_PIN_DIR)/fast.snapshot $(FAST_PIN_COMPARE) > $(FAST_PIN_DIR)/check.log 2>&1 \
@@ -151,8 +151,8 @@ fast-pin-check:
 # be refused. The pcs_* move keeps the slot order.
 FAST_MOVED_PINS := pcs_block[0] rx_data0[0]
 fast-pin-check-cases:
-	@$(call fast_inputs,$(FAST_RESULTS)/6_final.odb $(STATUS_RESULTS)/6_final.odb)
-	$(FAST_STATUS_SNAPSHOT)
+	@$(call fast_inputs,$(FAST_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb)
+	$(FAST_ECO_SNAPSHOT)
 	for pin in $(FAST_MOVED_PINS); do \
 	  FAST_CASE_PIN=$$pin SNAPSHOT_DB=$(FAST_RESULTS)/6_final.odb SNAPSHOT_OUT=$(FAST_PIN_DIR)/moved.snapshot \
 	    $(FAST_CHECK) tests/cases/fast_pin_moved.tcl > $(FAST_PIN_DIR)/moved_snapshot.log 2>&1 \

@@ -76,10 +76,13 @@ check-floorplan-cases: place
 	grep '^fail' $(PNR_LOGS)/check_floorplan_bad.log
 
 # No flip-flop or gate may take the reset from a stage that clears at an
-# unclocked time: only two plain flip-flops may follow those stages.
+# unclocked time: only two plain flip-flops may follow those stages. The
+# line reset catch is judged on its own, found by its RTL instance.
 RESET_FANOUT_DEF ?= $(PNR_RESULTS)/3_place.def
+LINE_RESET_CATCH := u_ring_node.line_reset_caught
+RESET_FANOUT = CHECK_CATCH=$(LINE_RESET_CATCH) $(PNR_EXE) -no_init -exit -threads 3 scripts/check_reset_fanout.tcl
 check-reset-fanout: place
-	CHECK_DEF=$(RESET_FANOUT_DEF) $(PNR_EXE) -no_init -exit -threads 3 scripts/check_reset_fanout.tcl \
+	CHECK_DEF=$(RESET_FANOUT_DEF) $(RESET_FANOUT) \
 	  > $(PNR_LOGS)/check_reset_fanout.log 2>&1 || (grep '^fail' $(PNR_LOGS)/check_reset_fanout.log; false)
 	grep '^pass\|^fail\|checks' $(PNR_LOGS)/check_reset_fanout.log | grep -v '^pass loads/' || true
 
@@ -91,6 +94,21 @@ check-reset-fanout-cases:
 	  > $(PNR_LOGS)/check_reset_fanout_bad.log 2>&1
 	grep '^fail' $(PNR_LOGS)/check_reset_fanout_bad.log
 
+# a catch set by the uninverted line reset or with a second gate on its output
+CATCH_CASES := $(PNR_LOGS)/catch_cases
+.PHONY: catch-cases
+catch-cases:
+	mkdir -p $(CATCH_CASES)
+	for case in set output; do \
+	  FAST_CASE=$$case CHECK_CATCH=$(LINE_RESET_CATCH) FAST_CASE_IN=$(RESET_FANOUT_DEF) \
+	    FAST_CASE_OUT=$(CATCH_CASES)/catch_$$case.def $(PNR_EXE) -no_init -exit -threads 3 tests/cases/fast_catch.tcl \
+	    > $(CATCH_CASES)/catch_$$case.log 2>&1 || { grep '^fail' $(CATCH_CASES)/catch_$$case.log; exit 1; }; \
+	  grep '^fast case' $(CATCH_CASES)/catch_$$case.log; \
+	  ! CHECK_DEF=$(CATCH_CASES)/catch_$$case.def $(RESET_FANOUT) \
+	    > $(CATCH_CASES)/check_reset_fanout_$$case.log 2>&1 || exit 1; \
+	  grep '^fail catch' $(CATCH_CASES)/check_reset_fanout_$$case.log || exit 1; \
+	done
+
 # The placement, reset fan-out and constraint checks must each refuse a
 # placed design in which one spare input sits on a logic net.
 SPARE_CASE_DEF := $(PNR_RESULTS)/spare_on_logic.def
@@ -101,7 +119,7 @@ spare-cases: place
 	  $(PNR_EXE) -no_init -exit -threads 3 scripts/check_floorplan.tcl \
 	  > $(PNR_LOGS)/check_floorplan_spare.log 2>&1
 	grep '^fail spares' $(PNR_LOGS)/check_floorplan_spare.log
-	! CHECK_DEF=$(SPARE_CASE_DEF) $(PNR_EXE) -no_init -exit -threads 3 scripts/check_reset_fanout.tcl \
+	! CHECK_DEF=$(SPARE_CASE_DEF) $(RESET_FANOUT) \
 	  > $(PNR_LOGS)/check_reset_fanout_spare.log 2>&1
 	grep '^fail spares' $(PNR_LOGS)/check_reset_fanout_spare.log
 	! $(PNR_FLOW) NUM_CORES=3 CASES_DIR=$(CURDIR)/tests/cases CHECK_SCRIPTS_DIR=$(CURDIR)/flow \
@@ -109,7 +127,7 @@ spare-cases: place
 	  > $(PNR_LOGS)/spare_constraints_run.log 2>&1
 	grep 'FLW-0834' $(PNR_LOGS)/spare_constraints.log
 
-pnr-ci: place check-floorplan check-floorplan-cases check-reset-fanout check-reset-fanout-cases spare-cases
+pnr-ci: place check-floorplan check-floorplan-cases check-reset-fanout check-reset-fanout-cases catch-cases spare-cases
 
 clean-pnr:
 	rm -rf $(PNR_WORK)

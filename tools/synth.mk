@@ -114,3 +114,24 @@ xsim-cases:
 	! poppy sim tests/cases/x_after_reset_bad.sv scripts/x_after_reset.sv --top x_after_reset_bad_tb \
 	    > $(XSIM_DIR)/bad.log 2>&1
 	grep -m 1 'x_after_reset: pcs_valid is' $(XSIM_DIR)/bad.log
+
+# The four-state run of sign-off adds the ring node's handshake check, which
+# must refuse an acknowledge that holds its own unknown value, as a toggle on
+# each capture would.
+HANDSHAKE_XSIM = XSIM_ARGS=+test=line_reset XSIM_EXTRA=eco/status/x_handshake.sv
+XSIM_BAD := build/xsim_bad
+.PHONY: xsim-handshake xsim-handshake-cases
+xsim-handshake:
+	$(MAKE) xsim $(HANDSHAKE_XSIM)
+	grep 'x_handshake' $(XSIM_DIR)/sim.log | tail -n 3
+	grep -q 'x_handshake: pass' $(XSIM_DIR)/sim.log
+
+xsim-handshake-cases:
+	rm -rf $(XSIM_BAD)
+	mkdir -p $(XSIM_BAD)
+	cp -r rtl $(XSIM_BAD)/
+	sed -i 's/^      acknowledge <= request_line;/      acknowledge <= acknowledge ^ capture;/' $(XSIM_BAD)/rtl/ring_node.sv
+	grep -q 'acknowledge <= acknowledge ^ capture' $(XSIM_BAD)/rtl/ring_node.sv
+	! $(MAKE) xsim XSIM_DIR=$(XSIM_BAD)/xsim RTL_FILES="$(patsubst rtl/%,$(XSIM_BAD)/rtl/%,$(RTL_FILES))" \
+	  $(HANDSHAKE_XSIM) > $(XSIM_BAD)/xsim.log 2>&1 || ! grep -q 'x_handshake: pass' $(XSIM_BAD)/xsim/sim.log
+	grep -m 1 'x_handshake: request' $(XSIM_BAD)/xsim/sim.log

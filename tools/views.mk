@@ -75,10 +75,12 @@ $(VIEWS_DIR)/demapper.%.sdc: $(VIEWS_CONSTRAINTS)/%.sdc $(VIEWS_DIR)/demapper.sp
 # The timing views take the functional constraints less set_driving_cell.
 # Those lines name the slow library, which the other corners' sessions
 # don't load, and OpenROAD's model would count the clock port's driver into
-# every arc (25 ps).
+# every arc (25 ps). The case analysis on scan_en goes too, so that the
+# views carry its setup and hold arcs to both clocks.
 $(VIEWS_WORK)/timing.sdc: $(VIEWS_DIR)/demapper.$(VIEWS_MODE).sdc
 	mkdir -p $(@D)
-	sed '/^set_driving_cell /d' $< > $@
+	grep -q '^set_case_analysis 0 \[get_ports {scan_en}\]$$' $<
+	sed -e '/^set_driving_cell /d' -e '/^set_case_analysis 0 \[get_ports {scan_en}\]$$/d' $< > $@
 
 # one session a corner
 $(VIEWS_DIR)/demapper_%.lib: $(VIEWS_DIR)/demapper.spef $(VIEWS_WORK)/timing.sdc $(VIEWS_SCRIPTS)/timing.tcl \
@@ -95,6 +97,7 @@ check-views-cases:
 	! python3 scripts/check_views.py --netlist tests/cases/views_bad.v --lef tests/cases/views_bad.lef \
 	  --lib tests/cases/views_bad.lib > $(VIEWS_WORK)/check_views_bad.log 2>&1
 	grep '^fail lef' $(VIEWS_WORK)/check_views_bad.log
+	grep '^fail lib views_bad.lib arc: scan_en setup_rising on line_clk' $(VIEWS_WORK)/check_views_bad.log
 
 # Each revision's LEF must fail against the other's pin edge.
 check-views-edge-cases:
