@@ -224,7 +224,7 @@ Each reset is active low and may be asserted at any time. It is synchronized ins
 Ring node
 ---------
 
-The block is one node of the chip's register ring. Its ``ring_in_*`` port takes the words of the previous node and its ``ring_out_*`` port drives the next, and every word that passes leaves two ``ring_clk`` cycles after it arrived. A transaction is sent with a hop count equal to the number of nodes between the ring's master and the addressed node. Each node that forwards a header with done clear decrements the count, and the node that sees zero executes the transaction and sets done, so the chip's wiring order of the nodes fixes the hop count of each demapper. With two demappers on the chip, the one nearer the master answers at the lower count.
+The block is one node of the chip's register ring. Its ``ring_in_*`` port takes the words of the previous node and its ``ring_out_*`` port drives the next. A word that passes is on ``ring_out_*`` from the rising edge of ``ring_clk`` after the one that samples it on ``ring_in_*``. A transaction is sent with a hop count equal to the number of nodes between the ring's master and the addressed node. Each node that forwards a header with done clear decrements the count, and the node that sees zero executes the transaction and sets done, so the chip's wiring order of the nodes fixes the hop count of each demapper. With two demappers on the chip, the one nearer the master answers at the lower count.
 
 While the ring domain is in reset, the node drives no valid word and drops the words that arrive, so a transaction that passes through a node in reset is lost and the master must time it out. After release the node drops every word until the first header. A line reset alone leaves the node running, and reads then return the values held before the reset with the stale bit of ``STATUS`` set. In release 1.3 of the ECO revision a line reset of any length sets ``STATUS`` bit 0 for at least three ``ring_clk`` cycles and the stale bit until the first snapshot after it, and the shadow never mixes two snapshots. In the base revision and in release 1.2 of the ECO revision a line reset shorter than about two ``ring_clk`` periods can pass between the ring-side synchronizer's samples and set no ``STATUS`` bit (:doc:`interface`, where requests meet).
 

@@ -109,17 +109,18 @@ A ring word is valid for one ``ring_clk`` cycle. While ``ring_in_valid`` is low,
    * - 7:0
      - register address
 
-Every valid word leaves on ``ring_out`` exactly two ``ring_clk`` cycles after it was sampled on ``ring_in``, with the same spacing as it arrived, unless it is dropped.
+A valid word sampled on ``ring_in`` at a rising edge of ``ring_clk`` is on ``ring_out`` from the next rising edge, with the same spacing as it arrived, unless it is dropped.
 
 - A header with done set, and the data word after it, are forwarded unchanged.
 - A header with done clear and a non-zero hop count is forwarded with the count less one, and its data word unchanged.
 - A header with done clear and a hop count of zero is executed here. The header leaves with done set. For a read the data word is replaced by the register's value. For a write the register takes the data word, which is forwarded unchanged. A write to a read-only or unused address changes nothing, and a read of an unused address returns zero.
+- A header that another header follows is handled alone: it is forwarded or executed as usual (a read of a ``_LO`` address still holds the high half), and the second header begins a new transaction.
 - A data word that follows no header is dropped. After a ring reset the node drops every word until the first header.
 
 Registers
 ---------
 
-Status and counters belong to the line domain. A handshake runs continuously and copies a snapshot of all of them into shadow registers in the ring domain, about every three ``ring_clk`` cycles. Reads are answered from the shadow in the transaction's own data slot. The value read is one that the line-domain register held at some line cycle within the 16 ``ring_clk`` cycles before the header word was sampled, unless the shadow is stale.
+Status and counters belong to the line domain. A handshake runs continuously and copies a snapshot of all of them into shadow registers in the ring domain, about every three ``ring_clk`` cycles. Reads are answered from the shadow in the transaction's own data slot. A read takes its value at the ring edge after the one that samples its header. The value read is one that the line-domain register held at some line cycle within the 16 ``ring_clk`` cycles before the header word was sampled, unless the shadow is stale. A line-domain register changes within 15 line cycles of the edge that captures, at the west pins, the last word that causes the change.
 
 .. list-table::
    :header-rows: 1
@@ -181,9 +182,9 @@ Status and counters belong to the line domain. A handshake runs continuously and
      - read
      - 66b error blocks made by the transcoders, 32 bits
 
-Counters start at zero after a line reset and saturate at all ones. In ``LOCKn`` the offset is valid while bit 15 is set, and it is the slice offset *k* of :doc:`spec`. ``STATUS`` bits 2 and 3 and the ``LOCKn``, ``SKEWn``, ``JCOUNT`` and ``PHASE`` registers come through the snapshot too. ``STATUS`` bit 0 comes through a two-flop synchronizer, and bit 1 is set while bit 0 is, from a ring reset until the first snapshot, and whenever no snapshot has arrived for 13 ``ring_clk`` cycles. A snapshot can wait up to three ring cycles on the line side before it is copied, so a value read while the shadow is not stale is at most 16 cycles old.
+Bits that the table does not list read zero. Counters start at zero after a line reset and saturate at all ones. In ``LOCKn`` the offset is valid while bit 15 is set, and it is the slice offset *k* of :doc:`spec`. ``STATUS`` bits 2 and 3 and the ``LOCKn``, ``SKEWn``, ``JCOUNT`` and ``PHASE`` registers come through the snapshot too. ``STATUS`` bit 0 comes through a two-flop synchronizer, and bit 1 is set while bit 0 is, from a ring reset until the first snapshot, and whenever no snapshot has arrived for 13 ``ring_clk`` cycles. Bit 1 clears at most eight ring cycles after bit 0 falls, after a ring reset ends, or after the line clock runs again. A snapshot can wait up to three ring cycles on the line side before it is copied, so a value read while the shadow is not stale is at most 16 cycles old.
 
-Release 1.3 of the ECO revision changes how a line reset reaches these bits. A line reset of any length sets ``STATUS`` bit 0 at the second or third rising edge of ``ring_clk`` after the line domain enters reset, for at least three ``ring_clk`` cycles. Bit 0 falls at the third rising edge after the line domain leaves reset (the fourth when the release meets an edge), one cycle later than without the patch. Bit 1 stays set until the first snapshot taken after the line domain leaves reset, about four ring cycles after bit 0 falls, and the counters read zero from that snapshot on. No snapshot is taken while the line domain is in reset, and the shadow never takes part of one snapshot and part of another. The base revision and release 1.2 of the ECO revision behave as the table below states in its last column.
+Release 1.3 of the ECO revision changes how a line reset reaches these bits. A line reset of any length sets ``STATUS`` bit 0 at the second or third rising edge of ``ring_clk`` after the line domain enters reset, for at least three ``ring_clk`` cycles. Bit 0 falls at the third rising edge after the line domain leaves reset (the fourth when the release meets an edge), one cycle later than without the patch. Bit 1 stays set until the first snapshot taken after the line domain leaves reset, and the counters read zero from that snapshot on. No snapshot is taken while the line domain is in reset, and the shadow never takes part of one snapshot and part of another. The base revision and release 1.2 of the ECO revision behave as the table below states in its last column.
 
 Where requests meet
 -------------------

@@ -77,11 +77,11 @@ Search
 Confirm
    A match at offset *k* must be found again at offset *k* exactly 5,140 and 10,280 valid words later. A miss at either point returns to search in the same group with a new count of 5,140 words.
 Locked
-   Frame lock is declared at the second confirmation, and the word that held the marker is frame word 0. The marker is then checked at every frame word 0. Three consecutive misses drop frame lock and multiframe lock, count one lock loss and restart the search at group 0 with the next valid word, which begins a new count of 5,140 words.
+   Frame lock is declared at the second confirmation, and the word that held the marker is frame word 0. The marker is then checked at every frame word 0. Three consecutive misses drop frame lock and multiframe lock, count one lock loss and restart the search at group 0 with the next valid word, which begins a new count of 5,140 words. The word of the third miss still leaves as frame word 0, and the loss reaches deskew a cycle later, so deskew may enter run for that cycle and record ``SKEWn`` before it returns to idle. At offset 0 the marker is tested as frame word 1 leaves, and the loss follows that word by a cycle.
 
 Every offset is tested within 128 / ``CANDIDATES`` frames, so the worst case from the first valid word to frame lock is 128 / ``CANDIDATES`` + 2 frames: 6 at 32 candidates, 10 at 16 and 18 at 8.
 
-Multiframe lock is taken from MFAS while frame lock is held. It is declared at frame word 10 when MFAS equals the previous frame's MFAS plus one (modulo 256). While it is held, the next MFAS is predicted at every frame word 0, and two consecutive frames whose MFAS differs from the prediction drop multiframe lock. The aligned word leaves the unit with its frame word number (0 to 5139) and, under multiframe lock, the frame's MFAS.
+Multiframe lock is taken from MFAS while frame lock is held. It is declared at frame word 10 when MFAS equals the previous frame's MFAS plus one (modulo 256), both read while frame lock is held. While it is held, the next MFAS is predicted at every frame word 0, and two consecutive frames whose MFAS differs from the prediction drop multiframe lock. The frame that drops multiframe lock does not declare it again, but the next frame can. The aligned word leaves the unit with its frame word number (0 to 5139) and, under multiframe lock, the frame's MFAS.
 
 Deskew
 ------
@@ -91,7 +91,7 @@ Each instance owns a circular buffer of 256 words of 128 bits, made of four 128 
 Idle
    Nothing is written. When all four instances hold multiframe lock, the control enters align.
 Align
-   Each instance writes its aligned words from the next frame word 0 whose MFAS has its three low bits at zero, starting at address 0, and records that MFAS. When all four have started, the four recorded values are compared. If they differ, the attempt is dropped and align restarts without counting. Otherwise the control enters run and records the skew of each instance, the number of words it had stored when the last instance stored its first.
+   Each instance writes its aligned words from the next frame word 0 whose MFAS has its three low bits at zero, starting at address 0, and records that MFAS. A write into a buffer that already holds 256 words drops the attempt, and align restarts without counting. When all four have started, the four recorded values are compared. If they differ, the attempt is dropped and align restarts without counting. Otherwise the control enters run and records the skew of each instance, the number of words it had stored before the cycle in which the last instance stored its first. Align is entered in the cycle after the last instance takes multiframe lock, and a dropped attempt restarts at once, though the frame word 0 that dropped it starts no instance.
 Run
    One merged word of 512 bits (instance 0 in bits 511:384) is read on every cycle in which all four buffers hold an unread word. A write into a buffer that already holds 256 unread words is an overflow: the control counts it and returns to align.
 
@@ -138,11 +138,11 @@ Compaction and gearbox
 
 The data words of each merged word are packed in payload order into a chunk of 0 to 4 words, passed on at once with its length. The data bits of a frame, in order, form the 257b stream.
 
-The gearbox cuts every complete 257-bit block at once, zero, one or two per cycle, and keeps the rest as residue. A frame's data is not a whole number of blocks (19,540 words are 254 bits past a multiple of 514), so the block boundary moves from frame to frame. PHASE gives the number of bits, 0 to 256, from the first data bit of frame 1 of the multiframe to the first block that starts in it. A PHASE field whose two halves are not complements, or whose value exceeds 256, is ignored.
+The gearbox cuts every complete 257-bit block at once, zero, one or two per cycle, and keeps the rest as residue. A frame's data is not a whole number of blocks (19,540 words are 254 bits past a multiple of 514), so the block boundary moves from frame to frame. PHASE gives the number of bits, 0 to 256, from the first data bit of frame 1 of the multiframe to the first block that starts in it. Frame 1 always carries data (*C* at least 1). With an empty frame 1 the check of that multiframe is not defined. A PHASE field whose two halves are not complements, or whose value exceeds 256, is ignored.
 
 - Start: after a flush, the gearbox waits for a valid PHASE in frame 0, drops that many bits at the start of frame 1's data and cuts blocks from there.
 - Check: at the start of frame 1's data in each later multiframe, the running phase (257 minus the residue, modulo 257) is compared with a valid PHASE. Each mismatch counts a phase error, and its difference (PHASE minus the running phase, modulo 257) is kept. The gearbox keeps its running phase on a single mismatch, because one corrupted field would otherwise cut a whole multiframe of blocks at a wrong boundary. When the next valid PHASE also mismatches with the same difference, the residue is dropped and the gearbox starts again at once with the new value. A matching PHASE clears the kept difference, and an invalid PHASE leaves it as it is.
-- Loss: blocks are counted in windows of 32 from each start. A window with 8 or more bad blocks (defined under `Transcode reversal`_) counts a phase error, flushes the gearbox and makes it wait for the next valid PHASE.
+- Loss: blocks are counted in windows of 32 from each start. A window with 8 or more bad blocks (defined under `Transcode reversal`_) counts a phase error, flushes the gearbox and makes it wait for the next valid PHASE. A loss between frame 0's PHASE field and frame 1's data waits for that PHASE. A window is judged when its 32nd block is cut, so all of its blocks leave.
 
 Transcode reversal
 ------------------
