@@ -48,6 +48,14 @@ set_input_delay {*}$ring_outside -min 0 $ring_in
 set_output_delay {*}$ring_outside -max $budget $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
+# scan_en reaches the scan enables and clock gates of both domains, and the
+# tester drives the two clocks with no fixed phase, so its budget counts from
+# each clock and a path through it is timed against its own domain's clock
+set_input_delay {*}$ring_outside -max $budget -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks line_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks line_clk]
+
 # crossings between line_clk and ring_clk
 # no chain crosses between the clocks, and their functional crossings keep
 # the bounds of the functional mode without a hold check, because the tester
