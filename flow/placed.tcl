@@ -3,8 +3,31 @@ source $here/check_macros.tcl
 source $here/check_supplies.tcl
 source $here/check_constraints.tcl
 
-# scan_en tree: repeaters and the largest fanout of any of its nets
 set block [ord::get_db_block]
+
+# Every port that switches must drive one buffer first. scan_en switches in
+# scan shift, and placement's repair leaves its port on repeaters and on a
+# macro clock gate, so one buffer takes all of the port's loads.
+set loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+set first [get_cells -of_objects [lindex $loads 0]]
+if {[llength $loads] != 1 || ![string match BUF* [get_property $first ref_name]]} {
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads \
+    -buffer_name scan_en_port -net_name scan_en_port
+  detailed_placement
+  utl::info FLW 873 "scan_en: port buffer for [llength $loads] loads"
+}
+
+# Timing gives no slew to a net that case analysis holds constant, so the
+# repair never saw the nets of test_mode and scan_en, which sign-off judges
+# too. They are repaired here with both ports free, with 10% of margin for
+# the routed wires.
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# scan_en tree: repeaters and the largest fanout of any of its nets
 set nets [list [[$block findBTerm scan_en] getNet]]
 set repeaters 0
 set widest 0

@@ -72,13 +72,23 @@ read_sdc $::env(CONSTRAINTS_FILE)
 set_propagated_clock [all_clocks]
 report_scenes 5_eco_routed
 
+# slew and load of the nets that case analysis holds constant
+proc rule_faults {} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  return $faults
+}
+set faults [rule_faults]
+utl::info FLW 975 "5_eco_routed: $faults slew or load faults with test_mode and scan_en free"
+
 # Functional end points below the margin get hold buffers and failing setup
 # paths are sized, on the extracted layout. Scan shift keeps the flow's own
 # repair. The clock tree and the macros stay as they are.
 set margin $::env(FAST_ECO_HOLD_MARGIN)
 set before [placed_cells]
-if {[worst_slack min] * 1e12 >= $margin && [worst_slack max] >= 0} {
-  utl::info FLW 972 "ECO: hold above $margin ps and setup met, no change"
+if {[worst_slack min] * 1e12 >= $margin && [worst_slack max] >= 0 && $faults == 0} {
+  utl::info FLW 972 "ECO: hold above $margin ps, setup met and no slew or load fault, no change"
 } else {
   foreach inst [$block getInsts] {
     if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
@@ -94,6 +104,11 @@ if {[worst_slack min] * 1e12 >= $margin && [worst_slack max] >= 0} {
   remove_fillers
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -start_incremental
+  if {$faults > 0} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+  }
   repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning -verbose
   if {[worst_slack max] < 0} {
     repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
@@ -210,6 +225,7 @@ if {[worst_slack min] * 1e12 >= $margin && [worst_slack max] >= 0} {
   write_spef $spef
   read_spef $spef
   report_scenes 5_eco_repaired
+  utl::info FLW 975 "5_eco_repaired: [rule_faults] slew or load faults with test_mode and scan_en free"
 }
 
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
