@@ -111,12 +111,12 @@ signoff-scripts: layout eco fast-layout
 IR_POINTS_DIR := build/ir_points
 IR_POINTS_BUMPS := --bumps VDD=25,75,125,175 --bumps VSS=0,50,100,150
 .PHONY: ir-points
-ir-points: layout
+ir-points: layout src
 	mkdir -p $(IR_POINTS_DIR)
 	python3 scripts/point_feed.py $(IR_POINTS_BUMPS) $(CONFIG) > $(IR_POINTS_DIR)/demapper.toml
 	signoff run $(IR_POINTS_DIR)/demapper.toml -j $(SIGNOFF_THREADS) --only power,ir --out build/signoff/demapper-points
 
-early:
+early: src
 	signoff run $(CONFIG) -j $(THREADS) --early $(EARLY_INPUT)
 
 # landing checks, as CI runs them

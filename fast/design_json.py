@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # design.json of the speed grade's copy: sources, bench and constraints from
-# the copy, line_clk at 748 ps, and the short line reset run of release 1.3
+# the copy, line_clk at 748 ps, and the short line reset run
 
 import json
 import sys

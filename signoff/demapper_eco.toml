@@ -61,6 +61,16 @@ from = ["u_line_reset.retime2"]
 to = ["u_ring_node.line_reset_caught"]
 reason = "line reset state into the asynchronous set of the ring node's catch, a ring_clk flop that holds it until the two-flop synchronizer u_ring_node.u_line_reset_sync has taken it, so a reset of any length is seen; bounded by set_max_delay of one line period, recovery checked"
 
+# In scan shift, scan_en is timed, so the crossings are searched in shift
+# too, and test_mode passes the reset pin through the reset synchronizer's
+# bypass to the same set pin.
+[[crossing]]
+scheme = "other"
+from = ["line_rst_n"]
+to = ["u_ring_node.line_reset_caught"]
+modes = ["shift"]
+reason = "in scan shift test_mode takes line_rst_n past the reset synchronizer to the asynchronous set of the ring node's catch; the tester holds line_rst_n high through shift, and the path is bounded by set_max_delay of the pin's budget plus one line period, recovery checked"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.snapshot"]
