@@ -19,6 +19,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # test_mode high takes the reset pins past their synchronizers. scan_en is
 # left free, so that its paths to every scan enable and clock gate test
 # enable are timed against its budget, with the capture paths beside them.
+# Its budget counts from line_clk, so its paths into the ring domain are
+# timed with the two clocks in phase.
 set_case_analysis 1 [get_ports test_mode]
 
 # outside drivers and loads (fF)
@@ -48,11 +50,6 @@ set_input_delay {*}$ring_outside -min 0 $ring_in
 set_output_delay {*}$ring_outside -max $budget $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
-# scan_en reaches the scan enables and clock gates of both domains, so its
-# budget counts from each clock
-set_input_delay {*}$ring_outside -max $budget -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
-
 # crossings between line_clk and ring_clk
 # no chain crosses between the clocks, and their functional crossings keep
 # the bounds of the functional mode without a hold check, because the tester
@@ -73,14 +70,3 @@ set_max_delay -ignore_clock_latency [expr {$budget + $crossing_bound}] {*}$line_
 set_false_path -hold {*}$line_status
 set_max_delay -ignore_clock_latency $crossing_bound {*}$snapshot
 set_false_path -hold {*}$snapshot
-
-# scan_en timed from one clock's budget into the other domain crosses
-# between the clocks too. It is bounded to the shift period less the setup
-# uncertainty, as a path within one domain is, with no hold check.
-set enable_bound [expr {$shift_period - 300}]
-set enable_line_ring [list -from [get_clocks line_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]]
-set enable_ring_line [list -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks line_clk]]
-set_max_delay -ignore_clock_latency $enable_bound {*}$enable_line_ring
-set_false_path -hold {*}$enable_line_ring
-set_max_delay -ignore_clock_latency $enable_bound {*}$enable_ring_line
-set_false_path -hold {*}$enable_ring_line
