@@ -313,3 +313,55 @@ The speed grade of release 2.0 was reviewed in the same way, by reading the requ
      - ``signoff run --only lock``, and the scan flush through the ``ring_clk`` chain with the catch as a listed non-scan flip-flop.
 
 The same reading found the grade sound in these cases: the arithmetic of the input and output budgets (346 and 309 ps from the mean clock arrival), SRAM read and setup timing at 748 ps (218 ps from clock to output, a 10% derate and 50 ps of setup), the power scaling (76.7 mW x 931 / 748 = 95.5 mW), latency, throughput and deskew depth counted in cycles and words (200 ns of skew is 165 words at the 61.7% of valid cycles that the client brings at 748 ps), the binding of the ``line_clk`` entry, hold, the clock plan, the SLVT limit and the LVT-only sequential cells.
+
+Release 2.1
+-----------
+
+The change of release 2.1 (one RTL for every revision, with the search window corrected, the line reset catch in the base and ``scan_en`` timed in scan shift) was reviewed in the same way, by reading the requirements, the specification, the interface and the integration notes as changed, the changed RTL, constraints, layout scripts, sign-off configurations, Makefile and CI script, and by working cases through them. Nothing was run for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R45
+     - With ``scan_en`` free in ``shift`` and ``test_mode`` high, ``line_rst_n`` reaches through the reset bypass the data pins of every flip-flop with a synchronous reset. The crossing entry of ``line_rst_n`` in ``shift`` names only the catch, so those paths would be unlisted crossings.
+     - serious
+     - None needed. ``line_rst_n`` has an input delay on ``line_clk`` in ``shift``, so its paths into ``line_clk`` flip-flops are timed inputs, and the crossing search of ``shift`` finds it only at the catch, on ``ring_clk``, which the entry names.
+     - Sign-off ``crossings`` of all three configurations, whose list for ``shift`` holds ``line_rst_n`` at the catch alone.
+   * - R46
+     - ``scan_en`` had its budget on ``line_clk`` alone, yet it reaches the scan enables of chain 7 and the clock gates of the ring node on ``ring_clk``. The tester drives the two clocks with no fixed phase, so timing those paths at zero phase passes whatever the tester does.
+     - medium
+     - Not changed. A budget on both clocks needs the paths between the clocks through ``scan_en`` cut or bounded. Cut by false paths, they kept no bound and sign-off's ``constrained`` check failed. Bounded by a maximum delay with no hold check, ``constrained`` passed, but its ``exceptions`` check found the four lines matching no path. Without either, hold from the ``ring_clk`` budget fails at FF by 6.5 ps on the line chains. ``scan_en`` keeps its budget on ``line_clk``, its paths into the ring domain are timed with the clocks in phase, with +114.4 ps of hold at FF on the base, and the integration notes give that margin to the chip.
+     - Sign-off ``slack``, ``sdc``, ``constrained`` and ``exceptions`` in ``shift`` on all three configurations, and a timing probe of the routed base.
+   * - R47
+     - The README still listed the targets of release 1.3, an empty pending list and the base's short line reset.
+     - medium
+     - The README is written for this release.
+     - Reading the README against the Makefile and ``signoff/pending``.
+   * - R48
+     - The integration notes linked to a section that the change removes, and still compared the speed grade with release 1.3.
+     - minor
+     - Both rewritten.
+     - A search of the documents for links to sections that they do not hold.
+   * - R49
+     - ``make early`` and ``make ir-points`` read the base configuration, whose ``design.json`` is made by ``make src``, with no dependency on it, so both fail in a clean checkout.
+     - minor
+     - Both depend on ``src``.
+     - ``make -k signoff`` from a clean checkout, which runs ``ir-points`` through the scripts.
+   * - R50
+     - The speed grade's pin list names the new ECO database in its header, but its lines came from the release 1.3 database.
+     - minor
+     - None needed. The list written again from the new ECO database has the same pin lines.
+     - Sign-off ``frozen`` of ``signoff/demapper_fast.toml`` on pins and pin order against the ECO database, and ``make fast-pin-check``.
+   * - R51
+     - The scripts of the metal-only change (``eco/status/metal.tcl``, ``rtl.patch``, ``constraints.patch``, ``spares.txt``, ``tools/status.mk``) no longer run in this tree. The speed grade's post-route stage logs the slew and load faults that remain after its repair but does not stop, and the base and ECO flows count none after routing.
+     - minor
+     - The scripts stay, outside the build and CI, and run at commit f117643. A fault left by the flow is found by sign-off's ``electrical`` check, which is listed as a weakness.
+     - Sign-off ``electrical`` of all three configurations.
+
+The same reading found these sound: the search window of every group, a match on the last word of a window, gaps around a window boundary, a confirm miss, a lock loss at offset 0 and at other offsets, and ``CANDIDATES`` of 8, 16 and 32, worked cycle by cycle in the frame lock; the worst case of 128 / ``CANDIDATES`` + 2 frames to lock; the catch and handshake from a four-state start; the line status bounds in both modes; hold of ``scan_en`` at the clock gates; the timing views without the case analysis on ``scan_en``; the source copies, the thirteen bench runs, the pending row and the order of the sign-off targets.

@@ -3,7 +3,7 @@ Integration notes
 
 The demapper is a hard block of 183.978 by 132.3 um, placed with its west edge against the FEC decoder. There is one per line port, so the chip carries two. It ships in two revisions from the same RTL, the same macro placement and the same clock tree. The base has its output bus on the east edge, for a client FEC encoder to the east. The ECO moves the output bus to the south edge and takes wider port budgets, for an encoder to the south. Ports, the ring protocol and the registers are described in :doc:`interface`.
 
-These notes describe release 1.3, whose databases are built from commit 8389af4. Its base revision and the release 1.2 form of its ECO revision are those of release 1.2 (commit 830c041), rebuilt byte for byte, and the ECO revision that the chip carries is release 1.3, a change of metal and vias only on the release 1.2 ECO database (`Release 1.3 of the ECO revision`_). Release 1.2 differs from release 1.1 (commit 7580c69, databases from commit 9ecc6bb) in 48 clusters of spare cells for changes of metal and vias only, in the tap of the macro clock branch that the new placement called for, and in the layout that follows from them. Pins, outline, macro placement, supply grid, scan plan and clock plan are unchanged, and so are the RTL and the constraints. Timing, power and drop figures come from the whole sign-off runs of the clean-checkout build of commit 8389af4. The clock and port register figures come from the project's port register script on the same databases. Release 2.0 adds a second speed grade of the ECO revision, for a line clock of 748 ps, laid out anew under the same pins and outline from commit a11bca8 (`Speed grade at 1.336 GHz, release 2.0`_).
+These notes describe release 2.1, whose databases are built from commit cb3e189. The base, the ECO revision and the speed grade of release 2.0 (`Speed grade at 1.336 GHz, release 2.0`_) are laid out from one RTL, which has the line reset catch of the ring node in every revision. The ECO revision is the timing ECO on the base of the same commit. Timing, power and drop figures come from the sign-off runs of the clean-checkout build of that commit. The clock and port register figures come from the project's port register script on the same databases. The block is not signed off: the sign-off command ends at SIGNOFF OPEN on each configuration, because it takes at most twelve bench runs and the bench has thirteen.
 
 Outline and pins
 ----------------
@@ -101,9 +101,9 @@ Every view is rebuilt by make from the checkout, and none is committed.
 
 The timing models are written from the functional constraints with the ``set_driving_cell`` lines removed. Those lines name the slow library, which the sessions of the other corners do not load, and a driver on the clock port would be counted into every arc of the model. The chip gives the ports its own drivers. Each model is written in a session that loads its own corner alone. With the slow and fast corners loaded together, the fast model took the slow corner's minimum period of ``line_clk`` (800 ps in place of 459 ps). A fast model that carries slow figures hides hold misses at the top.
 
-The models include the block's derates (5% on cells and nets, 10% on the register file), so the chip must not derate the demapper's cells again. The register file has a typical view only, which all three models use. The reset pins are modelled with a setup check to their own clock, where the block bounds them to one line period instead, so the chip needs an exception of its own for them. ``scan_en`` and ``test_mode`` are held low by case analysis and have no arcs.
+The models include the block's derates (5% on cells and nets, 10% on the register file), so the chip must not derate the demapper's cells again. The register file has a typical view only, which all three models use. The reset pins are modelled with a setup check to their own clock, where the block bounds them to one line period instead, so the chip needs an exception of its own for them. ``test_mode`` is held low by case analysis and has no arcs. ``scan_en`` has setup and hold arcs to both clocks, because the models are written without its case analysis. The block times it only in scan shift, against 30% of the 10 ns period from ``line_clk``, so the chip times its scan enable tree in its own shift mode with these arcs.
 
-The views check that ends ``make views`` requires every view to exist and not be empty, the LEF and every model to name each port of the netlist, and every model to have the setup and hold arcs of ``rx_data0[0]`` and the clock-to-output arc of ``pcs_valid[0]`` on ``line_clk``. It also reads the ``pcs_*`` pins from the LEF and requires them on the revision's edge, inside its span and in slot order. ``make check-views-cases`` shows the check refusing a LEF that lacks one port, and ``make check-views-edge-cases`` shows it refusing each revision's LEF against the other revision's edge.
+The views check that ends ``make views`` requires every view to exist and not be empty, the LEF and every model to name each port of the netlist, and every model to have the setup and hold arcs of ``rx_data0[0]``, the clock-to-output arc of ``pcs_valid[0]`` on ``line_clk``, and the setup and hold arcs of ``scan_en`` on both clocks. It also reads the ``pcs_*`` pins from the LEF and requires them on the revision's edge, inside its span and in slot order. ``make check-views-cases`` shows the check refusing a LEF that lacks one port and a model without the arcs of ``scan_en``, and ``make check-views-edge-cases`` shows it refusing each revision's LEF against the other revision's edge.
 
 Port budgets and output arrival
 -------------------------------
@@ -144,13 +144,13 @@ The latest ``pcs_*`` output arrives at its pin, at SS with derates, at the time 
      - slack against the budget
      - left to the encoder
    * - base
-     - 207.2 ps (``pcs_block[239]``)
-     - +276.8 ps at 419 ps
-     - 696 ps
+     - 227.9 ps (``pcs_block[504]``)
+     - +256.1 ps at 419 ps
+     - 675 ps
    * - ECO
-     - 304.1 ps (``pcs_block[520]``)
-     - +86.9 ps at 512 ps
-     - 599 ps
+     - 322.0 ps (``pcs_lane[1]``)
+     - +69.0 ps at 512 ps
+     - 581 ps
 
 The base's output flip-flops stand by the east pins. The ECO keeps them there, since the clock tree is frozen, so its output nets run to the south edge and use most of the wider budget.
 
@@ -170,25 +170,25 @@ Clocks and port registers
    * - ``line_clk``
      - slow
      - 1,099
-     - 248.2 / 249.0 ps
-     - -6.1 / -6.7 ps
+     - 264.3 / 265.3 ps
+     - -7.9 / -7.6 ps
    * - ``line_clk``
      - fast
      - 1,099
-     - 147.8 / 148.3 ps
-     - +6.7 / +6.6 ps
+     - 158.6 / 159.2 ps
+     - -7.3 / -7.1 ps
    * - ``ring_clk``
      - slow
      - 37
-     - 170.6 / 170.6 ps
-     - +1.5 / +1.5 ps
+     - 178.8 / 178.8 ps
+     - +0.6 / +0.6 ps
    * - ``ring_clk``
      - fast
      - 37
-     - 99.8 / 99.8 ps
-     - +1.6 / +1.6 ps
+     - 104.8 / 104.8 ps
+     - -2.0 / -2.0 ps
 
-The port budgets allow 30 ps of offset. The ECO's arrivals differ from the base's by under 1 ps, because nets beside the clock wires were routed again. Hold at the port registers is taken with a minimum input and output delay of zero from the mean clock arrival, so the margin below is what the chip may lose in its own clock skew and wire delay on the hold side.
+The port budgets allow 30 ps of offset. The ECO's arrivals differ from the base's by 1 ps or less, because nets beside the clock wires were routed again. Hold at the port registers is taken with a minimum input and output delay of zero from the mean clock arrival, so the margin below is what the chip may lose in its own clock skew and wire delay on the hold side.
 
 .. list-table:: Hold margin at the port registers, worst slack
    :header-rows: 1
@@ -199,34 +199,34 @@ The port budgets allow 30 ps of offset. The ECO's arrivals differ from the base'
      - ECO
    * - inputs to their first flip-flops
      - slow
-     - +46.1 ps
-     - +43.2 ps
+     - +48.6 ps
+     - +48.9 ps
    * - inputs to their first flip-flops
      - fast
-     - +16.3 ps
-     - +14.5 ps
+     - +17.6 ps
+     - +17.4 ps
    * - last flip-flops to outputs
      - slow
-     - +63.9 ps
-     - +76.0 ps
+     - +56.6 ps
+     - +105.8 ps
    * - last flip-flops to outputs
      - fast
-     - +27.9 ps
-     - +35.7 ps
+     - +21.6 ps
+     - +52.0 ps
 
-Sign-off's own timing, with its extraction, reads the worst output hold at +37.8 ps on the base and +36.8 ps on the ECO (FF, ``scan_out[0]``). Hold inside the block closes at +4.6 ps in ``func`` and ``func_eco``, on a scan input (``u_overhead_gmp.s1_word[99]``), and +10.2 ps of removal in ``shift``, at FF on both revisions, so flat timing of the chip, whose clock reaches the block through its own tree, should be checked with that margin in mind.
+Sign-off's own timing, with its extraction, reads the worst output hold at +39.8 ps on the base and +37.9 ps on the ECO (FF, ``scan_out[0]``). Hold inside the block closes at +8.3 ps in ``func`` and ``func_eco``, on a scan input (``u_transcoder0.out_blocks[193]``), and the removal check of the line reset synchronizer in ``shift`` at +2.5 ps on the base and +4.3 ps on the ECO, at FF, so flat timing of the chip, whose clock reaches the block through its own tree, should be checked with that margin in mind.
 
 Resets and test
 ---------------
 
-Each reset is active low and may be asserted at any time. It is synchronized inside, so it needs no timing relation to its clock beyond the bound in the constraints. A domain enters reset at the second rising edge of its own clock after the pin falls and leaves it at the fourth after the pin rises (:doc:`interface`, reset timing). ``test_mode`` makes both reset synchronizers transparent and must be low in functional operation, and so must ``scan_en``. The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``line_clk`` and chain 7 on ``ring_clk``, with both clocks at 10 ns in shift. Chains are stitched by placement, so their order is given by the netlist of each revision, and the scan flip-flops have an inverting output, so a chain may invert.
+Each reset is active low and may be asserted at any time. It is synchronized inside, so it needs no timing relation to its clock beyond the bound in the constraints. A domain enters reset at the second rising edge of its own clock after the pin falls and leaves it at the fourth after the pin rises (:doc:`interface`, reset timing). ``test_mode`` makes both reset synchronizers transparent and must be low in functional operation, and so must ``scan_en``. The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``line_clk`` and chain 7 on ``ring_clk``, with both clocks at 10 ns in shift. In shift ``scan_en`` is timed as an input with 30% of the period outside the block, counted from ``line_clk``, to the scan enable of every scan flip-flop and the test enable of every clock gate, for setup and hold at SS and FF. Its paths into chain 7 and the ring node's clock gates are timed with ``ring_clk`` in phase with ``line_clk``. A probe of the routed base reads +114.4 ps of hold at FF there (``u_ring_node.in_header``), so the tester's ``ring_clk`` edges may trail those of ``line_clk`` by less than that while ``scan_en`` changes, or the chip times ``scan_en`` from its own scan clocks with the arcs of the views. Chains are stitched by placement, so their order is given by the netlist of each revision, and the scan flip-flops have an inverting output, so a chain may invert.
 
 Ring node
 ---------
 
 The block is one node of the chip's register ring. Its ``ring_in_*`` port takes the words of the previous node and its ``ring_out_*`` port drives the next. A word that passes is on ``ring_out_*`` from the rising edge of ``ring_clk`` after the one that samples it on ``ring_in_*``. A transaction is sent with a hop count equal to the number of nodes between the ring's master and the addressed node. Each node that forwards a header with done clear decrements the count, and the node that sees zero executes the transaction and sets done, so the chip's wiring order of the nodes fixes the hop count of each demapper. With two demappers on the chip, the one nearer the master answers at the lower count.
 
-While the ring domain is in reset, the node drives no valid word and drops the words that arrive, so a transaction that passes through a node in reset is lost and the master must time it out. After release the node drops every word until the first header. A line reset alone leaves the node running, and reads then return the values held before the reset with the stale bit of ``STATUS`` set. In release 1.3 of the ECO revision a line reset of any length sets ``STATUS`` bit 0 for at least three ``ring_clk`` cycles and the stale bit until the first snapshot after it, and the shadow never mixes two snapshots. In the base revision and in release 1.2 of the ECO revision a line reset shorter than about two ``ring_clk`` periods can pass between the ring-side synchronizer's samples and set no ``STATUS`` bit (:doc:`interface`, where requests meet).
+While the ring domain is in reset, the node drives no valid word and drops the words that arrive, so a transaction that passes through a node in reset is lost and the master must time it out. After release the node drops every word until the first header. A line reset alone leaves the node running, and reads then return the values held before the reset with the stale bit of ``STATUS`` set. A line reset of any length sets ``STATUS`` bit 0 for at least three ``ring_clk`` cycles and the stale bit until the first snapshot after it, and the shadow never mixes two snapshots (:doc:`interface`, where requests meet).
 
 Spare cells
 -----------
@@ -234,11 +234,6 @@ Spare cells
 Both revisions carry the same 48 clusters of spare cells at the same places, 960 cells in all, for changes of metal and vias only (:doc:`spec`, spare cells). Each cluster holds two DFFHQNx1, a DFFASRHQNx1, an SDFHx1, an ICGx1, INVx1, INVx2, BUFx2, BUFx4f, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI22x1, OAI22x1, XOR2x1 and XNOR2x1, and a TIEHIx1 and two TIELOx1 that hold every input. The cells are named ``spare_NN_kind`` (``spare_07_nand``, for example), and each cluster's tie nets ``spare_NN_high``, ``spare_NN_low_0`` and ``spare_NN_low_1``. They are fixed in the DEF, appear in the netlist with open outputs, and carry no timing arc that ends at a port, so the views and the chip see no change from them.
 
 A metal-only change is made as a patch on a revision's routed database. It cuts a spare input from its tie net, joins the spare's pins to the nets that the change needs, clears the dont-touch marks that the timing ECO leaves on any clock net and clocked cell that it joins, and routes only those nets again, with every other wire held. A spare flop joins a clock at the nearest leaf buffer. Each patched revision then has a sign-off configuration of its own whose frozen start is its released database, with the base layers, ports, pins and outline kept. The rehearsal of such a change on the ECO revision, a spare flop on a ``ring_clk`` leaf and a spare buffer in a register's data input, routed with no violation and kept every base layer (release 1.2 record).
-
-Release 1.3 of the ECO revision
--------------------------------
-
-Release 1.3 is the ECO revision that the chip carries. It is the release 1.2 ECO database with a change of metal and vias only: five spare cells of cluster 43 and two of its tie cells are taken into use (``eco/status/spares.txt``), 23 pins are moved and 19 nets are routed again, with every other wire held. Cells, places, base layers, ports, pins, pin order and outline are those of release 1.2 (sign-off ``frozen``). The ring node then catches a line reset of any length in ``STATUS`` and keeps its snapshot handshake through a line reset (:doc:`spec`, line reset status). Pins, budgets and clocks do not change. The hand-off views of the revision are built by ``make views-status`` into ``build/views/status``. Its LEF is byte for byte that of the release 1.2 ECO revision, and its Liberty views have the same pins and arcs, with values within 2.7 ps (SS), 1.9 ps (TT) and 0.6 ps (FF) of release 1.2's, from the rerouted nets. The chip needs no change of wiring or timing to take it.
 
 Supply
 ------
@@ -272,16 +267,13 @@ The static drop analysis rests on the chip's bumps as below, and the chip must p
      - ``VDD``
      - ``VSS``
    * - base, bumps as 12 um pads (sign-off)
-     - 1.41% (9.9 mV)
-     - 1.35% (9.5 mV)
-   * - base, one point per bump, on the strap nearest its centre
-     - 1.74% (12.1 mV)
-     - 1.98% (13.8 mV)
+     - 1.59% (11.1 mV)
+     - 1.70% (11.9 mV)
    * - ECO, bumps as 12 um pads (sign-off)
-     - 2.25% (15.8 mV)
-     - 1.35% (9.5 mV)
+     - 2.61% (18.3 mV)
+     - 1.70% (11.9 mV)
 
-The limit is 3% per rail, the block's own share, and it holds with a single contact point per bump. Drop in the bumps, the package and the chip's own grid comes on top and is the chip's share. On the ECO the largest ``VDD`` drop is at an output buffer in the bottom row (``output2090``), 13 um south of the first bump row, where the ECO placed the buffers of the south pins.
+The limit is 3% per rail, the block's own share. Drop in the bumps, the package and the chip's own grid comes on top and is the chip's share. On the ECO the largest ``VDD`` drop is at an output buffer in the bottom row (``output2107``, at x = 117.9 um), south of the first bump row, where the ECO placed the buffers of the south pins. The drop with each bump fed at one point was not measured on these layouts of the base and the ECO. On the layouts of release 1.2 it read VDD 1.74% and VSS 1.98% on the base, against 1.41% and 1.35% with pads, so the contact of a whole pad is what the figures above assume.
 
 SRAM figures
 ------------
@@ -300,14 +292,14 @@ The ECO is a scripted stage on the routed database of the base, so it is rebuilt
 Speed grade at 1.336 GHz, release 2.0
 -------------------------------------
 
-Release 2.0 is the revision that the chip carries, at a line clock of 748 ps (1.336 GHz) in place of 931 ps. It has the function of release 1.3, and its pins, outline and macro placement are those of the ECO revision: every pin has the shape and place that it has in the routed ECO 1.3 database (sign-off ``frozen`` on ports, pins, pin order and outline, and ``make fast-pin-check`` on all 1,146 pins and their 1,204 shapes). It is laid out anew, so its cells, clock tree, scan chains and wires are its own, and the chip takes it as another block of the same footprint. The figures below come from the clean-checkout build of commit a11bca8 and its whole sign-off run.
+Release 2.0 is the revision that the chip carries, at a line clock of 748 ps (1.336 GHz) in place of 931 ps. It has the RTL of the other revisions, and its pins, outline and macro placement are those of the ECO revision: every pin has the shape and place that it has in the routed ECO database (sign-off ``frozen`` on ports, pins, pin order and outline, and ``make fast-pin-check`` on every pin and shape). It is laid out anew, so its cells, clock tree, scan chains and wires are its own, and the chip takes it as another block of the same footprint. The figures below come from the clean-checkout build of commit cb3e189 and its sign-off runs.
 
 .. list-table:: What differs for the chip
    :header-rows: 1
 
    * - item
-     - ECO revision, release 1.3
-     - speed grade, release 2.0
+     - ECO revision
+     - speed grade
    * - ``line_clk``
      - 931 ps
      - 748 ps, with the same 28 ps setup and 8 ps hold uncertainty
@@ -321,20 +313,20 @@ Release 2.0 is the revision that the chip carries, at a line clock of 748 ps (1.
      - 2.5 ns, 30%
      - the same
    * - mean clock arrival at the registers (SS, sign-off)
-     - 249.0 ps on ``line_clk``, 170.6 ps on ``ring_clk`` (port register script, SS)
-     - 242.8 ps on ``line_clk``, 161.8 ps on ``ring_clk`` (port register script, SS), the port registers within 4.4 ps of the mean; hold at the ports at least +18.3 ps in and +22.2 ps out (FF)
+     - 265.3 ps on ``line_clk``, 178.8 ps on ``ring_clk`` (port register script, SS)
+     - 261.5 ps on ``line_clk``, 180.3 ps on ``ring_clk`` (port register script, SS), the port registers within 7.1 ps of the mean; hold at the ports at least +25.8 ps in and +27.5 ps out (FF)
    * - latest ``pcs_*`` output, from the mean arrival (SS)
-     - 304.1 ps of 512
-     - 174.0 ps of 309, 135.0 ps of setup slack left (``pcs_block[469]``)
+     - 322.0 ps of 512
+     - 172.0 ps of 309, 137.0 ps of setup slack left (``pcs_block[265]``)
    * - power in the bench's workload (TT, each SRAM at 3 mW)
      - 87.1 mW
-     - 96.5 mW, of which 48.2 mW in the SRAMs, 7.4 mW in the clock network and 2.1 mW leakage
+     - 97.7 mW, of which 48.2 mW in the SRAMs, 8.1 mW in the clock network and 2.2 mW leakage
    * - static drop with the bumps as 12 um pads
-     - VDD 2.25%, VSS 1.35%
-     - VDD 2.03% at a hold buffer on the west edge (1.5, 36.5 um), VSS 1.61% at a clock buffer (74.2, 36.7 um)
+     - VDD 2.61%, VSS 1.70%
+     - VDD 2.08% at a hold buffer on the west edge (1.3, 8.4 um), VSS 1.42% at a clock buffer (74.3, 95.0 um)
    * - static drop with each bump fed at one point
-     - not in its record
-     - VDD 2.41%, VSS 2.13% (``make fast-ir-points``)
+     - not measured
+     - VDD 2.37%, VSS 2.15% (``make fast-ir-points``)
    * - supply grid
      - the base's grid
      - the base's grid and one more M7 riser at each end of the macro rows: VDD at x = 118.02 to 118.18 um, VSS at x = 24.72 to 24.88 um, the whole height of the core
@@ -342,7 +334,7 @@ Release 2.0 is the revision that the chip carries, at a line clock of 748 ps (1.
      - those of the base
      - eight chains of 1,748 to 1,749 flops on ``line_clk`` and 394 on ``ring_clk``, stitched by this layout's placement
    * - hand-off views
-     - ``make views-status``, ``build/views/status``
+     - ``make views``, ``build/views/eco``
      - ``make fast-views``, ``build/fast/views``
 
-The output registers, the inverter behind each and the buffer that drives each ``pcs_*`` pin stand in an exclusive region south of the first row of bumps (y = 9.4 um), from the east end of the south macro row to the east edge. The spare cells are the 48 clusters of release 1.2 at the same grid places, all idle. The line reset catch of release 1.3 is a synthesized ``DFFASRHQNx1``, ``u_ring_node.line_reset_caught``, outside the scan chains. Each corner's Liberty view is written in a session with that corner alone, as for the other revisions, so the fast view carries the fast corner's clock-to-output. The views are timed with the grade's constraints, ``func_fast`` and ``shift``. Hold inside the block is at least 9.2 ps at FF in ``func_fast`` and ``shift``, on scan inputs, and the removal check of the line reset synchronizer's first stage in ``shift`` has +18.6 ps at FF. The drop stays under the 3% limit on both rails whether each bump is taken as a 12 um pad or as a single point.
+The output registers, the inverter behind each and the buffer that drives each ``pcs_*`` pin stand in an exclusive region south of the first row of bumps (y = 9.4 um), from the east end of the south macro row to the east edge. The spare cells are the 48 clusters of release 1.2 at the same grid places, all idle. The line reset catch is a synthesized ``DFFASRHQNx1``, ``u_ring_node.line_reset_caught``, outside the scan chains, as in the other revisions. Each corner's Liberty view is written in a session with that corner alone, as for the other revisions, so the fast view carries the fast corner's clock-to-output. The views are timed with the grade's constraints, ``func_fast`` and ``shift``. Hold inside the block is at least 8.9 ps at FF in ``func_fast`` and ``shift``, and the removal checks in ``shift`` have at least +25.7 ps at FF. The drop stays under the 3% limit on both rails whether each bump is taken as a 12 um pad or as a single point.

@@ -65,8 +65,8 @@ Every data input is captured by a flip-flop with no logic in front of it, and ev
      - ring word to the next node
    * - ``scan_en``
      - in
-     -
-     - scan shift enable
+     - both, timed in scan shift
+     - scan shift enable, to every scan flip-flop and clock gate
    * - ``test_mode``
      - in
      -
@@ -184,7 +184,7 @@ Status and counters belong to the line domain. A handshake runs continuously and
 
 Bits that the table does not list read zero. Counters start at zero after a line reset and saturate at all ones. In ``LOCKn`` the offset is valid while bit 15 is set, and it is the slice offset *k* of :doc:`spec`. ``STATUS`` bits 2 and 3 and the ``LOCKn``, ``SKEWn``, ``JCOUNT`` and ``PHASE`` registers come through the snapshot too. ``STATUS`` bit 0 comes through a two-flop synchronizer, and bit 1 is set while bit 0 is, from a ring reset until the first snapshot, and whenever no snapshot has arrived for 13 ``ring_clk`` cycles. Bit 1 clears at most eight ring cycles after bit 0 falls, after a ring reset ends, or after the line clock runs again. A snapshot can wait up to three ring cycles on the line side before it is copied, so a value read while the shadow is not stale is at most 16 cycles old.
 
-Release 1.3 of the ECO revision changes how a line reset reaches these bits. A line reset of any length sets ``STATUS`` bit 0 at the second or third rising edge of ``ring_clk`` after the line domain enters reset, for at least three ``ring_clk`` cycles. Bit 0 falls at the third rising edge after the line domain leaves reset (the fourth when the release meets an edge), one cycle later than without the patch. Bit 1 stays set until the first snapshot taken after the line domain leaves reset, and the counters read zero from that snapshot on. No snapshot is taken while the line domain is in reset, and the shadow never takes part of one snapshot and part of another. The base revision and release 1.2 of the ECO revision behave as the table below states in its last column.
+A line reset of any length sets ``STATUS`` bit 0 at the second or third rising edge of ``ring_clk`` after the line domain enters reset, for at least three ``ring_clk`` cycles. Bit 0 falls at the third rising edge after the line domain leaves reset (the fourth when the release meets an edge). Bit 1 stays set until the first snapshot taken after the line domain leaves reset, and the counters read zero from that snapshot on. No snapshot is taken while the line domain is in reset, and the shadow never takes part of one snapshot and part of another.
 
 Where requests meet
 -------------------
@@ -221,23 +221,18 @@ Where requests meet
    * - new snapshot while a ``_LO`` and ``_HI`` pair is being read
      - the pair stays consistent, because the high half is held
 
-A line reset meets the snapshot handshake differently in the two forms of the ring node. Release 1.3 is the ECO revision that the chip carries. The base revision and release 1.2 of the ECO revision have no patch.
+A line reset meets the snapshot handshake as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - release 1.3
-     - without the patch
+     - outcome
    * - line reset shorter than two ``ring_clk`` periods
      - ``STATUS`` bit 0 is set for at least three ring cycles and bit 1 until the first snapshot after the reset; counters read zero from that snapshot on
-     - may pass between two samples of the synchronizer, and then sets neither bit, while the counters read zero from the next snapshot on
    * - line reset while a copy of the snapshot is under way
      - the copy takes the snapshot captured before the reset, and the next copy takes one captured after it
-     - the line side can load the snapshot again a few line cycles into the reset, and the shadow can take a mix of the old and the new snapshot, which a read returns with bits 0 and 1 clear
    * - read between the line domain's entry into reset and the rise of ``STATUS`` bit 0 (up to three ring cycles)
      - returns the shadow from before the reset with bits 0 and 1 clear
-     - the same, for as long as the synchronizer has not taken the reset
    * - request of the ring raised while the line domain is in reset
      - no request is raised while bit 0 is set; the first request after it is answered with a snapshot taken after the reset
-     - the request is answered after the reset, with a snapshot taken after it

@@ -24,7 +24,7 @@ Clocks and resets
      - 10 ns
      - scan chains
 
-Each clock has an active-low reset, ``line_rst_n`` and ``ring_rst_n``. A reset synchronizer per domain has two stages that clear asynchronously and release after two edges of its own clock. Two plain flip-flops follow them, and only the second of these drives the domain's synchronous resets and the enables of its clock gates. The cleared stages change at any time relative to the clock, and a reset that reached ordinary flip-flops or a gate enable straight from them could be taken by some bits of a register and missed by others, or cut a clock pulse short. A domain therefore enters reset at the second rising edge of its clock after the pin falls and leaves it at the fourth rising edge after the pin rises. All flip-flops other than the cleared stages have a synchronous reset or none, because no scan flip-flop of the library has an asynchronous reset. Release 1.3 of the ECO revision adds one exception, the line reset catch of the ring node (`Line reset status, release 1.3`_), which the speed grade of release 2.0 keeps. The reset effects of one domain alone are given under `Reset of one domain`_.
+Each clock has an active-low reset, ``line_rst_n`` and ``ring_rst_n``. A reset synchronizer per domain has two stages that clear asynchronously and release after two edges of its own clock. Two plain flip-flops follow them, and only the second of these drives the domain's synchronous resets and the enables of its clock gates. The cleared stages change at any time relative to the clock, and a reset that reached ordinary flip-flops or a gate enable straight from them could be taken by some bits of a register and missed by others, or cut a clock pulse short. A domain therefore enters reset at the second rising edge of its clock after the pin falls and leaves it at the fourth rising edge after the pin rises. All flip-flops other than the cleared stages have a synchronous reset or none, because no scan flip-flop of the library has an asynchronous reset. The line reset catch of the ring node (`Line reset status`_) is the one other exception. The reset effects of one domain alone are given under `Reset of one domain`_.
 
 Input frame
 -----------
@@ -252,12 +252,12 @@ A line reset alone clears the whole data path, the lock state and every counter.
 
 A ring reset alone clears the ring node, its scratch register and the shadow. While it lasts ``ring_out_valid`` is low and ring inputs are dropped. After release the node drops every word until the first header word, and the first snapshot refills the shadow. The line domain is not disturbed.
 
-Line reset status, release 1.3
-------------------------------
+Line reset status
+-----------------
 
-Release 1.3 is the ECO revision with a change of metal and vias only on its release 1.2 database. The base revision stays at release 1.2. The change corrects two faults of a short line reset in the ring node. A reset that holds the line domain for less than about two ``ring_clk`` periods can pass between two samples of the synchronizer ``u_ring_node.u_line_reset_sync``, and then sets no ``STATUS`` bit. The same reset also clears the line side's handshake (``acknowledge`` and ``u_request_sync``), so that after it the line side takes the ring's request level for a new request and loads the snapshot again about five line cycles into the reset, while a copy of the old snapshot may be under way. The shadow can then take a mix of the two.
+A line reset that holds the line domain for less than about two ``ring_clk`` periods could pass between two samples of the ring node's synchronizer ``u_ring_node.u_line_reset_sync`` and set no ``STATUS`` bit. If the line side's handshake (``acknowledge`` and ``u_request_sync``) were cleared by the reset, the line side would take the ring's request level for a new request and load the snapshot again a few line cycles into the reset, while a copy of the old snapshot may be under way, and the shadow could take a mix of the two. The ring node avoids both.
 
-A catch in the ring domain stands in front of the synchronizer. It is a flip-flop with an asynchronous set, set while ``line_rst`` is high and cleared at the first ``ring_clk`` edge at which the synchronizer's output is high, or in a ring reset. Its output takes the place of ``line_rst`` at the synchronizer's input. A reset that sets it in a sampling window is not lost, because the catch is still set at the next edge. The set comes from ``line_rst`` as the line registers see it, after the reset synchronizer's test bypass. In function mode that net is the retimed reset through one AND-OR cell, so it has no glitch, and in test mode it follows ``line_rst_n``, which the tester holds high.
+A catch in the ring domain stands in front of the synchronizer. It is a flip-flop with an asynchronous set (``u_ring_node.line_reset_caught``, a DFFASRHQNx1), set while ``line_rst`` is high and cleared at the first ``ring_clk`` edge at which the synchronizer's output is high, or in a ring reset. Its output takes the place of ``line_rst`` at the synchronizer's input. A reset that sets it in a sampling window is not lost, because the catch is still set at the next edge. The set comes from ``line_rst`` as the line registers see it, after the reset synchronizer's test bypass. In function mode that net is the retimed reset through one AND-OR cell, so it has no glitch, and in test mode it follows ``line_rst_n``, which the tester holds high.
 
 The line side keeps its handshake through a line reset. ``u_request_sync`` has no reset, and ``acknowledge`` holds its value while ``line_rst`` is high, so the snapshot is loaded only for a request toggle that the line side has not yet answered, and never during the reset. The ring raises no request while the synchronized line reset is high. Without that, an ``acknowledge`` that no reset clears would stay unknown in a four-state simulation from power-up when the line reset is released more than about three ring cycles after the ring reset, and the ring's ``request`` with it. The testbench releases the line reset first, so its four-state run passes without this term too, and the need for it rests on reading the logic.
 
@@ -266,7 +266,7 @@ The line side keeps its handshake through a line reset. ``u_request_sync`` has n
 
    * - form
      - outcome
-   * - ``acknowledge`` and ``u_request_sync`` cleared by the line reset (release 1.2)
+   * - ``acknowledge`` and ``u_request_sync`` cleared by the line reset
      - a reload of the snapshot a few line cycles into the reset, which a copy under way can mix with the old snapshot
    * - ``acknowledge`` follows ``request_line`` through the reset
      - a request that arrives during the reset is acknowledged with no capture. The last such acknowledge and the release of the catch's set leave the line side at the same edge, and if the acknowledge reaches the ring after the synchronized reset has fallen, the ring copies the old snapshot as a new one and clears bit 1. Which comes first depends on the delays of two paths across the clock boundary
@@ -275,46 +275,12 @@ The line side keeps its handshake through a line reset. ``u_request_sync`` has n
    * - ``acknowledge`` held while ``line_rst`` is high, no request while the synchronized line reset is high (chosen)
      - every acknowledge edge carries a capture, and the handshake registers are known within a few cycles of the later reset release
 
-The change uses these spare cells, all of cluster 43, and moves two reset inputs of the request synchronizer's gates onto tie nets of the same cluster.
-
-.. list-table::
-   :header-rows: 1
-
-   * - cell
-     - function
-     - inputs
-     - output
-   * - ``spare_43_dff_set_reset`` (DFFASRHQNx1)
-     - the catch, on the ``ring_clk`` leaf of the synchronizer's second stage
-     - ``SETN`` inverted ``line_rst``, ``RESETN`` tied high, ``D`` from ``spare_43_nor``
-     - ``QN`` to the gate in front of the synchronizer's first stage, in place of the inverted ``line_rst``
-   * - ``spare_43_nand`` (NAND2x1)
-     - clear term
-     - inverted ``line_in_reset``, inverted ``ring_rst``
-     - ``spare_43_nor``
-   * - ``spare_43_nor`` (NOR2x1)
-     - next state of the catch: set and not ``line_in_reset`` and not ``ring_rst``
-     - the catch's ``QN``, ``spare_43_nand``
-     - the catch's ``D``
-   * - ``spare_43_oai`` (OAI22x1)
-     - ``acknowledge`` held while ``line_rst`` is high
-     - inverted ``line_rst``, inverted ``acknowledge``, ``line_rst``, inverted ``request_line``
-     - ``acknowledge``'s ``D``
-   * - ``spare_43_or`` (OR2x2)
-     - no request while ``line_in_reset`` is high
-     - inverted ``settled``, ``line_in_reset``
-     - the request toggle's gate, in place of inverted ``settled``
-   * - ``spare_43_tie_high``, ``spare_43_tie_low_0``
-     - the reset inputs of the request synchronizer's two gates, at their non-controlling values
-     -
-     -
-
-The catch is in no scan chain. No scan flip-flop of the library has an asynchronous set, and a change of metal alone cannot add one to a chain, so its capture value is unknown to a test pattern. The list of spare cells in use is ``eco/status/spares.txt``, which every check of the project reads.
+The catch is in no scan chain. The library has no scan flip-flop with an asynchronous set, so chaining it would take a multiplexer on its data and a gate that holds its set off in test mode, an RTL change that no timing report asks for. It is listed as a non-scan flip-flop, and its capture value is unknown to a test pattern. The constraints, the crossing entry of the sign-off configurations and the project's checks name it by its RTL instance.
 
 Test
 ----
 
-Every flip-flop except the cleared stages of the two reset synchronizers, the spare cells and, in releases 1.3 and 2.0, the line reset catch is scanned in eight chains, seven on ``line_clk`` and one on ``ring_clk``, of scan flip-flops with an inverting output, stitched by placement. ``test_mode`` holds both reset synchronizers transparent, so the reset pins control the reset directly, past the cleared stages and the two plain flip-flops. Clock gates pass the clock while ``scan_en`` is high. In shift mode both clocks run at 10 ns.
+Every flip-flop except the cleared stages of the two reset synchronizers, the spare cells and the line reset catch is scanned in eight chains, seven on ``line_clk`` and one on ``ring_clk``, of scan flip-flops with an inverting output, stitched by placement. ``test_mode`` holds both reset synchronizers transparent, so the reset pins control the reset directly, past the cleared stages and the two plain flip-flops. Clock gates pass the clock while ``scan_en`` is high. In shift mode both clocks run at 10 ns, and ``scan_en`` is a timed input there, with 30% of the period outside the block, to every scan enable and every clock gate's test enable, for setup and hold at both corners. Its budget counts from ``line_clk``, and its paths into the ring domain are timed with the two clocks in phase. The functional modes hold it low.
 
 Floorplan
 ---------
@@ -372,7 +338,7 @@ The clusters stand on a grid of 20 um east to west and 18 um north to south over
 
 A change joins a spare by cutting its input from the tie net and connecting it, and its output, to the nets that the change needs, on metal and vias alone. A spare flop joins a clock at the nearest leaf buffer of that clock. The timing ECO leaves dont-touch marks on every clock net and clocked cell, so a change clears them on the nets and cells that it joins.
 
-The first use is release 1.3 of the ECO revision (`Line reset status, release 1.3`_), which takes five cells and two tie cells of cluster 43 into use.
+No spare cell is in use.
 
 Clocking
 --------
@@ -400,16 +366,16 @@ The block is planned at 80 mW in the workload, by the cells' and the macros' own
      - 48.2 mW
      - 37.8 mW
    * - clock network
-     - 5.4 mW
-     - 5.4 mW
+     - 5.8 mW
+     - 5.8 mW
    * - other logic
-     - 32.5 mW
-     - 32.5 mW
+     - 32.2 mW
+     - 32.2 mW
    * - total
      - 86.2 mW
      - 75.8 mW
 
-The figures are from the sign-off run of the release 1.2 base. The spare cells draw leakage only. Before the gates, with both clock pins of every SRAM on the free-running ``line_clk``, each SRAM drew 5.9 mW and the workload 133.6 mW. At 0.7 V the drop case takes 123 mA on each rail, of which the eight SRAMs of a row take 34 mA, 4.3 mA each. The static drop limit is 3% per rail (21 mV), the block's own share of the chip's drop.
+The figures are from the sign-off run of the release 2.1 base. The spare cells draw leakage only. Before the gates, with both clock pins of every SRAM on the free-running ``line_clk``, each SRAM drew 5.9 mW and the workload 133.6 mW. At 0.7 V the drop case takes 123 mA on each rail, of which the eight SRAMs of a row take 34 mA, 4.3 mA each. The static drop limit is 3% per rail (21 mV), the block's own share of the chip's drop.
 
 .. list-table:: Supply grid
    :header-rows: 1
@@ -436,14 +402,14 @@ The M5 straps cross every M4 supply pin of the macros and rise to each M8 strap 
 
 The M7 risers join the rails to M8 through stacks on the signal tracks. With an M8 strap of each rail every 6 um, the busiest riser carried 0.29 mA with the bumps fed as pads (0.53 mA fed at one point per bump) at the ungated SRAM power, which drops at most about 2 mV on the 3 um to the strap, so the risers keep their 0.16 um and the east region its M7 tracks. The rails in a pin channel are cut off by the macros on both sides, so the grid generator adds a riser of each rail there.
 
-The analysis feeds each rail at the chip's supply bumps, 50 um apart on each rail. VDD bumps stand at x = 25, 75, 125 and 175 um and VSS bumps at x = 0, 50, 100 and 150 um, alternating 25 um apart along rows at y = 14.4, 64.4 and 114.4 um. Each bump is a 12 um square pad, under half the bump pitch, and feeds every M9 strap of its rail that lies wholly under it (one or two), in squares of the strap width. The VSS bumps on the west edge are shared with the neighbouring block. These positions are a requirement on the chip. Fed so, the routed base of release 1.2 drops 1.41% (VDD) and 1.35% (VSS). Fed at one point per bump, on the strap nearest the bump's centre, it drops 1.74% and 1.98%, so the limit holds without any pad size being required of the chip.
+The analysis feeds each rail at the chip's supply bumps, 50 um apart on each rail. VDD bumps stand at x = 25, 75, 125 and 175 um and VSS bumps at x = 0, 50, 100 and 150 um, alternating 25 um apart along rows at y = 14.4, 64.4 and 114.4 um. Each bump is a 12 um square pad, under half the bump pitch, and feeds every M9 strap of its rail that lies wholly under it (one or two), in squares of the strap width. The VSS bumps on the west edge are shared with the neighbouring block. These positions are a requirement on the chip. Fed so, the routed base of release 1.2 dropped 1.41% (VDD) and 1.35% (VSS), and that of release 2.1 drops 1.59% and 1.70%. Fed at one point per bump, on the strap nearest the bump's centre, it drops 1.74% and 1.98%, so the limit holds without any pad size being required of the chip.
 
 With the SRAM clocks gated, the largest drop is no longer at the north ends of the pin channels. Fed at one point per bump it lies at a hold buffer on the west edge, about 24 um west of the nearest VDD bump (VDD), and at a clock buffer of instance 0's frame lock by the north-west macro (VSS). Before the gates, when each SRAM drew 5.9 mW, the north ends of the north row's pin channels read 2.84% and 3.19%, because a bump's whole current entered a single strap there.
 
 Speed grade at 1.336 GHz, release 2.0
 -------------------------------------
 
-Release 2.0 is a faster speed grade of the revision that the chip carries. It has the function of release 1.3, the pins and port budgets of the ECO revision, the same outline and the same 16 macros, and it is laid out again on all layers with ``line_clk`` at 748 ps. The base revision and both releases of the ECO revision stay as released, and the same checkout still builds them byte for byte and signs them off. The specification's limits for this grade stand in a locked file of their own, in which the named port groups come before the catch-all entry, and the grade is signed off by ``signoff/demapper_fast.toml``.
+Release 2.0 is a faster speed grade of the revision that the chip carries. It has the same RTL, the pins and port budgets of the ECO revision, the same outline and the same 16 macros, and it is laid out on all layers with ``line_clk`` at 748 ps. The same checkout builds and signs off the base, the ECO revision and this grade. The specification's limits for this grade stand in a locked file of their own, in which the named port groups come before the catch-all entry, and the grade is signed off by ``signoff/demapper_fast.toml``.
 
 .. list-table:: Clocks of the speed grade
    :header-rows: 1
@@ -496,7 +462,7 @@ At 931 ps the layouts of nearly the same RTL ended with setup slacks from +112.7
 
 Synthesis runs at the new period with SLVT cells allowed on logic, and the layout's repair has the same LVT and SLVT cells. A threshold swap is preferred to upsizing, because it keeps the footprint and the fixed outline has little room to grow. In release 1.2 the netlist with spares took 48.9% of the rows free of macros and halos, against the placement check's band of 45 to 51%, which leaves about 380 um2 for the buffers and larger cells of a 20% shorter period. SLVT cells make up at most 35% of the cells, and flip-flops, latches and clock gates are LVT cells only. The clock tree is built as in release 1.2. An RTL change is made only where a report shows a path that no cell, size or place can meet. It is a further patch on the grade's copy of the sources and must keep the function and a latency of at most 24 cycles.
 
-The floorplan is that of release 1.2, with its macro rows, west strip, spare clusters and supply grid, except at the south outputs. The ``pcs_*`` pins stand where the ECO revision has them, on the east half of the south edge with slot 0 at the west end, on M5 and M7. Every pin is copied by name, with its shape, from the routed database of release 1.3 of the ECO revision (``fast/pins.txt``). The ECO revision moved a pin that would fall on a supply strap of its own layer to the next free track, and a new flow places its pins before the grid is built, so pins placed again would differ from the chip's.
+The floorplan is that of release 1.2, with its macro rows, west strip, spare clusters and supply grid, except at the south outputs. The ``pcs_*`` pins stand where the ECO revision has them, on the east half of the south edge with slot 0 at the west end, on M5 and M7. Every pin is copied by name, with its shape, from the routed database of the ECO revision (``fast/pins.txt``). The ECO revision moved a pin that would fall on a supply strap of its own layer to the next free track, and a new flow places its pins before the grid is built, so pins placed again would differ from the chip's.
 
 The output registers, with the inverter and the buffer that drive each pin from its register, stand in an exclusive region south of the first row of feed points at the chip's supply bumps (y = 9.4 um). The region reaches from the east end of the south macro row, plus the row's 1.0 um halo, to the east edge of the core, and no other cell stands in it. The pins from x = 92.8 to about 117.5 um lie south of the south macro row. The registers of their slots stand at the east end of the row, and their nets run west under the row's east end. The congestion map at global route judges the M6 load that these nets add there.
 
@@ -504,11 +470,9 @@ The testbench paces its buses in line cycles, so at 748 ps the workload still pu
 
 The static drop limit stays at 3% per rail, with the same feed points at the bumps, 50 um apart on each rail. Near the south edge the drop follows the cells that stand below the first row of feed points, not the total power. Release 1.2 of the ECO revision, whose output buffers stand there, drops 2.25% on VDD at 87 mW, and the base drops 1.41% at 86 mW. The output bank of this grade stands in that strip. M8 and M9 already carry the widest straps at the spacing that the rules allow, so the grid cannot be made denser there. The place of any M7 riser added under the bank must be chosen from the pin list, so that no pin loses its exit track. None has been added.
 
-The line reset catch of release 1.3 comes from the patched RTL in this grade. Synthesis makes it a DFFASRHQNx1 named by its RTL instance, ``u_ring_node.line_reset_caught``, and spare cluster 43 is idle again. The constraints, the crossing entry of the sign-off configuration and the project's checks name the catch by that instance. The catch stays out of the scan chains. The library has no scan flip-flop with an asynchronous set, so chaining it would take a multiplexer on its data and a gate that holds its set off in test mode, an RTL change that no timing report asks for. It is listed as a non-scan flip-flop.
+The grade is built from a copy of the sources in ``build/fast/src``. The copy holds the RTL, testbench and reference model with the bench patches applied (``eco/status/snapshot_assertion.patch`` and ``eco/status/tb.patch``), and the constraints of this grade, ``fast/constraints/func_fast.sdc`` and ``fast/constraints/shift.sdc``. Its ``design.json`` is written by ``fast/design_json.py``, with ``line_clk`` at 748 ps and the bench run ``line_reset_short``.
 
-The grade is built from a patched copy of the sources in ``build/fast/src``. The copy holds the released RTL, testbench and reference model with the patches of release 1.3 applied (``eco/status/rtl.patch``, ``eco/status/snapshot_assertion.patch`` and ``eco/status/tb.patch``), and the constraints of this grade, ``fast/constraints/func_fast.sdc`` and ``fast/constraints/shift.sdc``. Its ``design.json`` is written by ``fast/design_json.py``, with ``line_clk`` at 748 ps and the bench run ``line_reset_short``. The build of release 1.3 reads neither the copy nor this file.
-
-The testbench on the RTL at 748 ps (``signoff run signoff/demapper_fast.toml --only lock,design,bench``) gives these figures.
+The testbench on the RTL at 748 ps gives these figures in the sign-off run of release 2.1 (thirteen runs).
 
 .. list-table:: Testbench at 748 ps
    :header-rows: 1
@@ -524,4 +488,4 @@ The testbench on the RTL at 748 ps (``signoff run signoff/demapper_fast.toml --o
      - 19 cycles
    * - RTL simulation time
      - 40 s
-     - 33.9 s
+     - 30.0 s

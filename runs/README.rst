@@ -342,5 +342,23 @@ Each row is one run of the flow that decided something. Placement runs use ideal
      - 3 (M3 1, M6 2)
      - 0 router, 0 DRC in 159 windows (default and seeds 1 to 4)
      - 9,626
+   * - :doc:`release_2_1`, first layouts of one RTL (search windows, catch in the base, ``scan_en`` timed in shift), partial sign-off
+     - 16965be (RTL and constraints)
+     - GDS; crossings, electrical, slack and frozen
+     - base +142.6, ECO +47.2, grade +78.0 (SS, flow)
+     - 0
+     - +8.0, +8.0, +10.1 (FF, flow)
+     - not read
+     - 0 router; ``electrical`` fails on the ``scan_en`` port (all three) and the grade's reset bypass slew
+     - not kept
+   * - :doc:`release_2_1`, ``make -k signoff`` from a clean checkout
+     - cb3e189
+     - SIGNOFF OPEN on all three (bench runs over the command's twelve); every other check passed
+     - base +147.0, ECO +69.0, grade +83.4 (SS, routed)
+     - 0
+     - base +8.3 and +2.5 removal, ECO +8.3, grade +8.9 (FF)
+     - base 0, grade 3
+     - 0 router, 0 DRC in 91, 91 and 92 windows (default and seed 1)
+     - base 9,582, ECO 9,593, grade 9,771
 
-``signoff.csv`` beside this table holds the figures of the latest clean-checkout run's four sign-off runs (release 2.0, commit a11bca8: ``demapper_fast``, base, ECO and ``demapper_status``), written by ``signoff run --record``. Later runs are compared with it.
+``signoff.csv`` beside this table holds the figures of the latest clean-checkout run's three sign-off runs (release 2.1, commit cb3e189: ``demapper_fast``, base and ECO), written by ``signoff run --record``. Later runs are compared with it.
