@@ -32,7 +32,6 @@
     "plusargs": [
       "+test=workload",
       "+test=lock_worst",
-      "+test=search_groups",
       "+test=skew_max",
       "+test=lock_loss",
       "+test=justification",
