@@ -104,17 +104,23 @@ signoff-scripts: layout eco fast-layout
 	$(MAKE) fast-pin-check fast-pin-check-cases fast-check-floorplan fast-spare-reach fast-spare-cases
 	$(MAKE) fast-macro-clock-pins fast-macro-clock-pins-cases fast-hold-buffers fast-hold-buffers-cases
 	$(MAKE) fast-views fast-views-cases fast-ir-points
+	$(MAKE) ir-points eco-ir-points
 
-# Static drop of the routed base with each bump fed at one point on its
-# nearest strap instead of over a 12 um pad, for comparison with the pad
-# model of the sign-off configuration.
+# Static drop of the routed base and ECO revision with each bump fed at one
+# point on its nearest strap instead of over a 12 um pad, for comparison
+# with the pad model of the sign-off configurations.
 IR_POINTS_DIR := build/ir_points
 IR_POINTS_BUMPS := --bumps VDD=25,75,125,175 --bumps VSS=0,50,100,150
-.PHONY: ir-points
+.PHONY: ir-points eco-ir-points
 ir-points: layout src
 	mkdir -p $(IR_POINTS_DIR)
 	python3 scripts/point_feed.py $(IR_POINTS_BUMPS) $(CONFIG) > $(IR_POINTS_DIR)/demapper.toml
 	signoff run $(IR_POINTS_DIR)/demapper.toml -j $(SIGNOFF_THREADS) --only power,ir --out build/signoff/demapper-points
+
+eco-ir-points: eco src
+	mkdir -p $(IR_POINTS_DIR)
+	python3 scripts/point_feed.py $(IR_POINTS_BUMPS) $(ECO_CONFIG) > $(IR_POINTS_DIR)/demapper_eco.toml
+	signoff run $(IR_POINTS_DIR)/demapper_eco.toml -j $(SIGNOFF_THREADS) --only power,ir --out build/signoff/demapper_eco-points
 
 early: src
 	signoff run $(CONFIG) -j $(THREADS) --early $(EARLY_INPUT)
