@@ -3,7 +3,7 @@ Integration notes
 
 The demapper is a hard block of 183.978 by 132.3 um, placed with its west edge against the FEC decoder. There is one per line port, so the chip carries two. It ships in two revisions from the same RTL, the same macro placement and the same clock tree. The base has its output bus on the east edge, for a client FEC encoder to the east. The ECO moves the output bus to the south edge and takes wider port budgets, for an encoder to the south. Ports, the ring protocol and the registers are described in :doc:`interface`.
 
-These notes describe release 2.1, whose databases are built from commit cb3e189. The base, the ECO revision and the speed grade of release 2.0 (`Speed grade at 1.336 GHz, release 2.0`_) are laid out from one RTL, which has the line reset catch of the ring node in every revision. The ECO revision is the timing ECO on the base of the same commit. Timing, power and drop figures come from the sign-off runs of the clean-checkout build of that commit. The clock and port register figures come from the project's port register script on the same databases. The block is not signed off: the sign-off command ends at SIGNOFF OPEN on each configuration, because it takes at most twelve bench runs and the bench has thirteen.
+These notes describe release 2.2, whose databases are built from commit d3a35b2 and equal, DEF for DEF, those that release 2.1 built from commit cb3e189. The base, the ECO revision and the speed grade of release 2.0 (`Speed grade at 1.336 GHz, release 2.0`_) are laid out from one RTL, which has the line reset catch of the ring node in every revision. The ECO revision is the timing ECO on the base of the same commit. Timing, power and drop figures come from the release runs of the clean-checkout build of commit d3a35b2. The clock and port register figures come from the project's port register script on the same databases. The block is signed off: the sign-off command with the release bars gave SIGNOFF PASS on the base, the ECO revision and the speed grade, with twelve bench runs in each.
 
 Outline and pins
 ----------------
@@ -272,8 +272,14 @@ The static drop analysis rests on the chip's bumps as below, and the chip must p
    * - ECO, bumps as 12 um pads (sign-off)
      - 2.61% (18.3 mV)
      - 1.70% (11.9 mV)
+   * - base, each bump fed at one point (``make ir-points``)
+     - 1.94% (13.6 mV)
+     - 2.08% (14.6 mV)
+   * - ECO, each bump fed at one point (``make eco-ir-points``)
+     - 2.80% (19.6 mV)
+     - 2.08% (14.6 mV)
 
-The limit is 3% per rail, the block's own share. Drop in the bumps, the package and the chip's own grid comes on top and is the chip's share. On the ECO the largest ``VDD`` drop is at an output buffer in the bottom row (``output2107``, at x = 117.9 um), south of the first bump row, where the ECO placed the buffers of the south pins. The drop with each bump fed at one point was not measured on these layouts of the base and the ECO. On the layouts of release 1.2 it read VDD 1.74% and VSS 1.98% on the base, against 1.41% and 1.35% with pads, so the contact of a whole pad is what the figures above assume.
+The limit is 3% per rail, the block's own share. Drop in the bumps, the package and the chip's own grid comes on top and is the chip's share. On the ECO the largest ``VDD`` drop is at an output buffer in the bottom row (``output2107``, at x = 117.9 um), south of the first bump row, where the ECO placed the buffers of the south pins. Fed at one point per bump, on the M9 strap of its rail nearest its centre, both revisions stay within the limit, the ECO's ``VDD`` with 0.20 points to spare at the same output buffer, so the limit holds with the contact given above and no pad size is required of the chip.
 
 SRAM figures
 ------------
@@ -325,7 +331,7 @@ Release 2.0 is the revision that the chip carries, at a line clock of 748 ps (1.
      - VDD 2.61%, VSS 1.70%
      - VDD 2.08% at a hold buffer on the west edge (1.3, 8.4 um), VSS 1.42% at a clock buffer (74.3, 95.0 um)
    * - static drop with each bump fed at one point
-     - not measured
+     - VDD 2.80%, VSS 2.08% (``make eco-ir-points``)
      - VDD 2.37%, VSS 2.15% (``make fast-ir-points``)
    * - supply grid
      - the base's grid

@@ -402,9 +402,9 @@ The M5 straps cross every M4 supply pin of the macros and rise to each M8 strap 
 
 The M7 risers join the rails to M8 through stacks on the signal tracks. With an M8 strap of each rail every 6 um, the busiest riser carried 0.29 mA with the bumps fed as pads (0.53 mA fed at one point per bump) at the ungated SRAM power, which drops at most about 2 mV on the 3 um to the strap, so the risers keep their 0.16 um and the east region its M7 tracks. The rails in a pin channel are cut off by the macros on both sides, so the grid generator adds a riser of each rail there.
 
-The analysis feeds each rail at the chip's supply bumps, 50 um apart on each rail. VDD bumps stand at x = 25, 75, 125 and 175 um and VSS bumps at x = 0, 50, 100 and 150 um, alternating 25 um apart along rows at y = 14.4, 64.4 and 114.4 um. Each bump is a 12 um square pad, under half the bump pitch, and feeds every M9 strap of its rail that lies wholly under it (one or two), in squares of the strap width. The VSS bumps on the west edge are shared with the neighbouring block. These positions are a requirement on the chip. Fed so, the routed base of release 1.2 dropped 1.41% (VDD) and 1.35% (VSS), and that of release 2.1 drops 1.59% and 1.70%. Fed at one point per bump, on the strap nearest the bump's centre, it drops 1.74% and 1.98%, so the limit holds without any pad size being required of the chip.
+The analysis feeds each rail at the chip's supply bumps, 50 um apart on each rail. VDD bumps stand at x = 25, 75, 125 and 175 um and VSS bumps at x = 0, 50, 100 and 150 um, alternating 25 um apart along rows at y = 14.4, 64.4 and 114.4 um. Each bump is a 12 um square pad, under half the bump pitch, and feeds every M9 strap of its rail that lies wholly under it (one or two), in squares of the strap width. The VSS bumps on the west edge are shared with the neighbouring block. These positions are a requirement on the chip. Fed so, the routed base drops 1.59% (VDD) and 1.70% (VSS), and the ECO revision 2.61% and 1.70%. Fed at one point per bump, on the strap nearest the bump's centre, the base drops 1.94% and 2.08% and the ECO revision 2.80% and 2.08% (release run of release 2.2, ``make ir-points`` and ``make eco-ir-points``), so the limit holds without any pad size being required of the chip, with 0.20 points of margin left on the ECO revision's VDD.
 
-With the SRAM clocks gated, the largest drop is no longer at the north ends of the pin channels. Fed at one point per bump it lies at a hold buffer on the west edge, about 24 um west of the nearest VDD bump (VDD), and at a clock buffer of instance 0's frame lock by the north-west macro (VSS). Before the gates, when each SRAM drew 5.9 mW, the north ends of the north row's pin channels read 2.84% and 3.19%, because a bump's whole current entered a single strap there.
+With the SRAM clocks gated, the largest drop is no longer at the north ends of the pin channels. Fed at one point per bump, the base's largest drop lies at a hold buffer on the west edge (``hold7399`` at 1.4, 45.6 um) for VDD, and at a clock buffer of the deskew unit (``clkbuf_leaf_1_u_deskew__2385_`` at 23.2, 105.8 um) for VSS. On the ECO revision the VSS drop lies at the same buffer, and the VDD drop at the output buffer ``output2107`` (117.9, 1.4 um), in the bottom row south of the first row of bumps, where the ECO placed the buffers of its south pins. Before the gates, when each SRAM drew 5.9 mW, the north ends of the north row's pin channels read 2.84% and 3.19%, because a bump's whole current entered a single strap there.
 
 Speed grade at 1.336 GHz, release 2.0
 -------------------------------------
@@ -472,7 +472,7 @@ The static drop limit stays at 3% per rail, with the same feed points at the bum
 
 The grade is built from a copy of the sources in ``build/fast/src``. The copy holds the RTL, testbench and reference model with the bench patches applied (``eco/status/snapshot_assertion.patch`` and ``eco/status/tb.patch``), and the constraints of this grade, ``fast/constraints/func_fast.sdc`` and ``fast/constraints/shift.sdc``. Its ``design.json`` is written by ``fast/design_json.py``, with ``line_clk`` at 748 ps and the bench run ``line_reset_short``.
 
-The testbench on the RTL at 748 ps gives these figures in the sign-off run of release 2.1 (thirteen runs).
+The testbench on the RTL at 748 ps gives these figures in the release run of release 2.2 (twelve runs).
 
 .. list-table:: Testbench at 748 ps
    :header-rows: 1
@@ -488,4 +488,4 @@ The testbench on the RTL at 748 ps gives these figures in the sign-off run of re
      - 19 cycles
    * - RTL simulation time
      - 40 s
-     - 30.0 s
+     - 17.6 s

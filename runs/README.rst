@@ -361,4 +361,14 @@ Each row is one run of the flow that decided something. Placement runs use ideal
      - 0 router, 0 DRC in 91, 91 and 92 windows (default and seed 1)
      - base 9,582, ECO 9,593, grade 9,771
 
-``signoff.csv`` beside this table holds the figures of the latest clean-checkout run's three sign-off runs (release 2.1, commit cb3e189: ``demapper_fast``, base and ECO), written by ``signoff run --record``. Later runs are compared with it.
+   * - :doc:`release_2_2`, ``make -k signoff SIGNOFF_FLAGS=--release`` from a clean checkout (twelve bench runs, same layouts)
+     - d3a35b2
+     - SIGNOFF PASS on all three under the release bars; drop fed at one point per bump base 1.94 / 2.08%, ECO 2.80 / 2.08%
+     - base +147.0, ECO +69.0, grade +83.4 (SS, routed)
+     - 0
+     - base +8.3 and +2.5 removal, ECO +8.3, grade +8.9 (FF)
+     - base 0, grade 3 (not read again; DEFs equal to release 2.1's)
+     - 0 router, 0 DRC in the default draw of 54 windows
+     - base 9,582, ECO 9,593, grade 9,771
+
+``signoff.csv`` beside this table holds the figures of the clean-checkout run of release 2.1 (commit cb3e189: ``demapper_fast``, base and ECO), written by ``signoff run --record``. Later runs are compared with it; the release run of release 2.2 matched every figure to within rounding in the last printed digit.

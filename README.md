@@ -4,15 +4,17 @@ The demapper takes four FlexO instances from the FEC decoder, locks to each fram
 
 <img src="runs/img/routed_release_2_1_base.png" width="400" alt="routed layout of the base">
 
-Release 2.1 lays out every revision again from one RTL. The frame lock's search windows now hold exactly 5,140 valid words each, counted from the first word after a line reset. The base's ring node has the line reset catch and handshake that release 1.3 gave the ECO revision alone, so a line reset of any length sets `STATUS` in every revision. Scan shift times `scan_en` to every scan enable and clock gate test enable, and the timing views carry its arcs. The base, the ECO revision (the timing ECO on the new base) and the speed grade at 748 ps were built and run through the sign-off command from a clean checkout of commit cb3e189. Each configuration ends at **SIGNOFF OPEN**, not PASS: the bench now has thirteen runs, and the command takes at most twelve, so its `design` check fails on that count alone, which `signoff/pending` lists as a fault of the command. Every other check passed, and so did every one of the project's own scripts ([record](runs/release_2_1.rst)). **Release 2.1 is therefore not signed off.**
+Release 2.2 is signed off. It takes the locked testbench whose run `lock_worst` now checks the search windows of the frame lock, so each configuration's bench has twelve runs, the most that the sign-off command takes. The RTL, constraints and layouts are those of release 2.1: the whole sign-off run from a clean checkout of commit d3a35b2, with the release bars, rebuilt the three DEFs byte for byte and gave **SIGNOFF PASS** for the speed grade, the base and the ECO revision, every recorded figure equal to release 2.1's to within rounding ([record](runs/release_2_2.rst)).
+
+Release 2.1 laid out every revision again from one RTL. The frame lock's search windows hold exactly 5,140 valid words each, counted from the first word after a line reset. The base's ring node has the line reset catch and handshake that release 1.3 gave the ECO revision alone, so a line reset of any length sets `STATUS` in every revision. Scan shift times `scan_en` to every scan enable and clock gate test enable, and the timing views carry its arcs ([record](runs/release_2_1.rst)).
 
 Release 1.3, the metal-only form of the ECO revision, is no longer built, because the RTL now carries its change. Its scripts and patches (`eco/status/metal.tcl`, `rtl.patch`, `constraints.patch`, `spares.txt`, `scripts/status_*.tcl`, `tests/cases/status_*`, `tools/status*.mk`) stay in the tree outside the build and CI, and run as they stand at commit f117643. The locked bench patches in `eco/status/` are applied to every revision's copy of the sources.
 
-Release 2.0 is commit f117643 ([record](runs/release_2_0.rst)), the speed grade with the RTL of release 1.3. Release 1.3 is commit 657c3ab for its release run ([record](runs/release_1_3.rst)). Release 1.2 is commit 830c041 for its databases and commit 2492351 for its release runs ([record](runs/release_1_2.rst)). It added 48 clusters of spare cells to both revisions. Release 1.1 is commit 7580c69 (databases from commit 9ecc6bb, [record](runs/release_1_1.rst)), which gates each SRAM clock pin by its own access. Release 1.0 is commit 2c2d246 (databases from commit ea21a85, [record](runs/release.rst)).
+Release 2.2 is the commit that carries this README; its databases and release run come from commit d3a35b2, and the commits after it change documents only. Release 2.1 is commit 30a4346, not signed off (its bench had thirteen runs). Release 2.0 is commit f117643 ([record](runs/release_2_0.rst)), the speed grade with the RTL of release 1.3. Release 1.3 is commit 657c3ab for its release run ([record](runs/release_1_3.rst)). Release 1.2 is commit 830c041 for its databases and commit 2492351 for its release runs ([record](runs/release_1_2.rst)). It added 48 clusters of spare cells to both revisions. Release 1.1 is commit 7580c69 (databases from commit 9ecc6bb, [record](runs/release_1_1.rst)), which gates each SRAM clock pin by its own access. Release 1.0 is commit 2c2d246 (databases from commit ea21a85, [record](runs/release.rst)).
 
 ## Targets and results
 
-Figures come from the clean-checkout run of commit cb3e189, recorded in `runs/signoff.csv`, and from the project's scripts in the same run. The SRAMs have a typical-only timing view and their Liberty power, so every figure near them is an estimate.
+Figures come from the release run from a clean checkout of commit d3a35b2 and from the project's scripts in the same run. Its sign-off figures equal those of the clean-checkout run of commit cb3e189 that `runs/signoff.csv` records. The SRAMs have a typical-only timing view and their Liberty power, so every figure near them is an estimate.
 
 | target | specification | base | ECO | speed grade |
 |---|---|---|---|---|
@@ -33,26 +35,25 @@ Figures come from the clean-checkout run of commit cb3e189, recorded in `runs/si
 | throughput | 5.8 66b blocks a cycle or more | 5.83 | same RTL | 5.83 at 748 ps |
 | latency | at most 24 line cycles | 19 (planned 22) | same RTL | 19 |
 | layers | signals M1 to M7, power M8 and M9 | as set, sign-off `routing` | same | same |
-| static IR drop | 3% per rail, 3 mW per SRAM | VDD 1.59%, VSS 1.70% with bumps as 12 um pads | VDD 2.61%, VSS 1.70% with pads | VDD 2.08%, VSS 1.42% with pads; VDD 2.37%, VSS 2.15% fed at one point per bump |
+| static IR drop | 3% per rail, 3 mW per SRAM | VDD 1.59%, VSS 1.70% with bumps as 12 um pads; VDD 1.94%, VSS 2.08% fed at one point per bump | VDD 2.61%, VSS 1.70% with pads; VDD 2.80%, VSS 2.08% fed at one point per bump | VDD 2.08%, VSS 1.42% with pads; VDD 2.37%, VSS 2.15% fed at one point per bump |
 | workload power | 80 mW planned | 75.8 mW by Liberty (sign-off 86.2 mW with 0.65 mW added to each SRAM) | 76.7 mW by Liberty (sign-off 87.1 mW) | 96.1 mW by Liberty (sign-off 97.7 mW with 0.1 mW added to each SRAM), against the grade's 100 mW |
-| bench | every run passes, 40 s in all aimed at | 13 runs pass on the RTL and the netlists; 40.7 s | same RTL | 13 runs at 748 ps; 30.0 s |
+| bench | every run passes, 40 s in all aimed at | 12 runs pass on the RTL and the netlists; 19.1 s | 12 runs; 26.8 s | 12 runs at 748 ps; 17.6 s |
 | mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 30 of 30, 20 of 20; 99.5% lines, 98.3% branches | same RTL | 30 of 30, 20 of 20; 99.5% lines, 98.3% branches |
 
 ## Status
 
-Not signed off in release 2.1. The whole sign-off run from a clean checkout of commit cb3e189 with the lock judged gave SIGNOFF OPEN for the speed grade (28 checks passed), the base (27) and the ECO (28). In each, the one open item is the `design` check's count of bench runs: the bench has thirteen and the command takes at most twelve. `signoff/pending` lists it as a fault of the command, and all thirteen runs pass in the `bench`, `gatesim` and `mutants` checks. Every other check passed, among them `frozen` of the ECO against the new base and of the speed grade against the new ECO. The project's own scripts passed in the same run, and each was seen to fail on its bad input: scan shift through all eight chains of the base and the speed grade, four-state simulation after reset with the handshake check, port registers and SLVT share, reset fan-out with the catch and its bad cases, the ECO pin check, the spare cases and spare reach, macro clock pins, hold buffers, the views of both revisions and of the speed grade with the `scan_en` arcs, the speed grade's constraint, pin and floorplan checks, and its drop fed at one point per bump. A release run (`signoff run --release`) was not made, because its bars allow no open item.
+Signed off in release 2.2. The whole sign-off run from a clean checkout of commit d3a35b2 with the lock judged and the release bars (`make -k signoff SIGNOFF_FLAGS=--release`) gave SIGNOFF PASS for the speed grade (30 checks passed), the base (29) and the ECO (30), with `record` passing on every figure of `runs/signoff.csv`. `signoff/pending` is empty. The project's own scripts passed in the same run, and each was seen to fail on its bad input: scan shift through all eight chains of the base and the speed grade, four-state simulation after reset with the handshake check, port registers and SLVT share, reset fan-out with the catch and its bad cases, the ECO pin check, the spare cases and spare reach, macro clock pins, hold buffers, the views of both revisions and of the speed grade with the `scan_en` arcs, the speed grade's constraint, pin and floorplan checks, and the drop of every revision fed at one point per bump.
 
-Closed in release 2.1: the search windows of the frame lock (the locked bench run `search_groups` fails on the release 2.0 RTL and passes now), the short line reset in the base (the release 1.3 run `line_reset_short` passes on the base), and the timing of `scan_en` in shift with its arcs in the views. The specification and interface state fourteen more behaviours that were left open, and review rows R45 to R51 cover this change.
+Closed in release 2.2: the count of bench runs (twelve in every configuration, the locked `lock_worst` run checking the search windows) and the bench's time (19.1 s on the base, against 40 s). Closed in release 2.1: the search windows of the frame lock, the short line reset in the base (the release 1.3 run `line_reset_short` passes on the base), and the timing of `scan_en` in shift with its arcs in the views. The specification and interface state fourteen more behaviours that were left open, and review rows R45 to R51 cover that change.
 
 Closed before, and still true of this release: the specification, the reference model and the testbench; the RTL with the fixes of every design review that concerns it; constraints for `func`, `shift`, `func_eco` and `func_fast`; synthesis, floorplan, pins, macro rows, supply grid, spare cells, scan, clock trees with the gated SRAM clock branch, routing and GDS; the ECO as a scripted stage with its own sign-off configuration; the workload power goal; the hand-off views (`make views`, `make fast-views`) and the [integration notes](doc/integration.rst).
 
 Open and weaknesses:
 
-- Not signed off: each configuration ends at SIGNOFF OPEN on the bench's thirteen runs against the command's twelve (`signoff/pending`), so no release run was made.
 - `scan_en` is budgeted from `line_clk` alone, and its paths into the ring domain are timed with the two clocks in phase, with +114.4 ps of hold at FF on the base. A budget on both clocks was tried: with false paths between the clocks the `constrained` check failed, and with bounds its `exceptions` check reported the four lines as matching no path, though a timing probe finds those paths. The cause of the second was not found.
 - Hold closes with thin margins: +2.5 ps of removal at the base's line reset synchronizer in shift (FF), +8.3 ps inside the base in `func` and +8.9 ps in the speed grade (FF). The ECO keeps +4.3 ps of that removal and +8.3 ps of hold.
-- DRC: each sign-off run's deck covers 54 of the die's 266 windows. With one more draw each (`--seed 1`), 91 of the 266 windows were checked on the base and on the ECO and 92 on the speed grade, with no marker, so 175, 175 and 174 were never checked, 119, 122 and 119 of them with logic. The kit has no antenna rules and no LVS deck, so LVS traces metal to the cells' pins, with the SRAMs as black boxes.
-- The base's bench takes 40.7 s in all, over the 40 s aimed at (speed grade 30.0 s).
+- DRC: each sign-off run's deck covers 54 of the die's 266 windows. With one more draw each (`--seed 1`, made in release 2.1 on DEFs equal to those of release 2.2), 91 of the 266 windows were checked on the base and on the ECO and 92 on the speed grade, with no marker, so 175, 175 and 174 were never checked, 119, 122 and 119 of them with logic. The kit has no antenna rules and no LVS deck, so LVS traces metal to the cells' pins, with the SRAMs as black boxes.
+- Fed at one point per bump, the ECO's `VDD` drop reads 2.80% at an output buffer in the bottom row, 0.20 points under the 3% limit.
 - The flow repairs slew and load of the nets that case analysis holds constant once, after placement, and the speed grade's post-route stage counts and repairs them again. The base and ECO flows count none after routing, so a miss there is first seen by sign-off's `electrical` check.
 - The crossing from the line reset into the catch is taken by the sign-off command on its written reason (scheme `other`) in both modes, because its synchroniser and reset schemes refuse a first stage that holds itself. The project's reset fan-out check holds the catch's connections, and the bench its function.
 - The catch is a non-scan flip-flop, so its capture value is unknown to a test pattern. The snapshot assertion runs in RTL simulation only, the short reset bench run cannot tell from the ports whether a copy is in flight at a pulse, and the four-state run does not reach the reset order for which the request pause was added.
@@ -66,7 +67,7 @@ Open and weaknesses:
 
 ## RTL freeze
 
-The RTL was first frozen at commit 6479670. The second design review (R15, R17 and R18 in [the review table](doc/design_review.rst)) reopened it, and it was frozen again at commit cc90920 for release 1.0. The power report of release 1.0 reopened it for the SRAM clock gates of release 1.1 (R19 to R22), and it is frozen at commit 5374396. Release 1.2 changes no RTL, and release 1.3 changed it only by a patch in `eco/status/`, applied to a copy for the ECO revision. Release 2.0 took that patched RTL unchanged. Release 2.1 reopened it for the search windows of the frame lock, on the failing bench run `search_groups`, and takes the release 1.3 change into `rtl/`, so every revision has it. It is frozen at commit fe11d11. The queue that R15 called for grew the netlist past the first outline, so the outline was derived again from this netlist (183.978 by 132.3 um) and is kept, with the pins and macro rows, through the ECO. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL was first frozen at commit 6479670. The second design review (R15, R17 and R18 in [the review table](doc/design_review.rst)) reopened it, and it was frozen again at commit cc90920 for release 1.0. The power report of release 1.0 reopened it for the SRAM clock gates of release 1.1 (R19 to R22), and it is frozen at commit 5374396. Release 1.2 changes no RTL, and release 1.3 changed it only by a patch in `eco/status/`, applied to a copy for the ECO revision. Release 2.0 took that patched RTL unchanged. Release 2.1 reopened it for the search windows of the frame lock, on a failing locked bench run, and takes the release 1.3 change into `rtl/`, so every revision has it. It is frozen at commit fe11d11. The queue that R15 called for grew the netlist past the first outline, so the outline was derived again from this netlist (183.978 by 132.3 um) and is kept, with the pins and macro rows, through the ECO. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Using the repository
 
@@ -74,9 +75,9 @@ The test command, which CI runs, is
 
     make check
 
-It builds the copies of the sources with the bench patches (`make src`, `make fast-src`), runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks on the base and its `lock`, `design` and `bench` checks on the speed grade (at 748 ps), a four-state simulation after reset with the handshake check and the bad inputs of both checkers, the flow through global placement with its own checks, the equivalence of the placed netlist, and `signoff run --early` on the placed DEF. The sign-off command's `design` check fails on the bench's thirteen runs, which `signoff/pending` lists, so those runs end at SIGNOFF OPEN.
+It builds the copies of the sources with the bench patches (`make src`, `make fast-src`), runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks on the base and its `lock`, `design` and `bench` checks on the speed grade (at 748 ps), a four-state simulation after reset with the handshake check and the bad inputs of both checkers, the flow through global placement with its own checks, the equivalence of the placed netlist, and `signoff run --early` on the placed DEF.
 
-`make -k signoff` builds the speed grade, the base and the ECO from the checkout, runs the sign-off command on each and then the project's own scripts (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_THREADS` sets the command's cores). Other targets are `make src` (the base's copy of the sources with the bench patches), `make synth`, `make place`, `make layout` (routed DEF and GDS of the base), `make eco` (the ECO on the routed base), `make views` (GDS, LEF, Liberty for each corner, netlists, SPEF and SDC of both revisions), `make port-registers` and `make eco-port-registers` (clock arrival, skew and hold at the port registers), `make ir-points` (drop with one feed point per bump), `make spare-cases` (the flow's checks refusing a spare input on a logic net), `make catch-cases` (the reset fan-out check refusing a catch wired wrong), `make xsim-handshake` and `make xsim-handshake-cases`, `make spare-reach` (distance from each unit's registers to the nearest spare flip-flop), `make macro-clock-pins` and `make eco-macro-clock-pins` (lead and slew of the SRAM clock pins after routing), `make hold-buffers` (hold buffers by end-point group), `make spare-rehearsal` (a metal-only change on a copy of the routed ECO, outside any release), `make pnr-pictures`, `make routed-pictures`, `make fast-src`, `make fast-synth` and `make fast-layout` (the speed grade's copy, synthesis and layout, in `build/fast`), its checks `make fast-scan-flush`, `fast-xsim`, `fast-port-registers`, `fast-check-reset-fanout`, `fast-check-constraints`, `fast-pin-check`, `fast-check-floorplan`, `fast-spare-reach`, `fast-macro-clock-pins`, `fast-hold-buffers`, `fast-views` (each with a `-cases` target for its bad input) and `fast-ir-points`, `make fast-bank-picture`, and `make bench`. Build products go to `build/`.
+`make -k signoff` builds the speed grade, the base and the ECO from the checkout, runs the sign-off command on each and then the project's own scripts (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_THREADS` sets the command's cores). Other targets are `make src` (the base's copy of the sources with the bench patches), `make synth`, `make place`, `make layout` (routed DEF and GDS of the base), `make eco` (the ECO on the routed base), `make views` (GDS, LEF, Liberty for each corner, netlists, SPEF and SDC of both revisions), `make port-registers` and `make eco-port-registers` (clock arrival, skew and hold at the port registers), `make ir-points` and `make eco-ir-points` (drop with one feed point per bump), `make spare-cases` (the flow's checks refusing a spare input on a logic net), `make catch-cases` (the reset fan-out check refusing a catch wired wrong), `make xsim-handshake` and `make xsim-handshake-cases`, `make spare-reach` (distance from each unit's registers to the nearest spare flip-flop), `make macro-clock-pins` and `make eco-macro-clock-pins` (lead and slew of the SRAM clock pins after routing), `make hold-buffers` (hold buffers by end-point group), `make spare-rehearsal` (a metal-only change on a copy of the routed ECO, outside any release), `make pnr-pictures`, `make routed-pictures`, `make fast-src`, `make fast-synth` and `make fast-layout` (the speed grade's copy, synthesis and layout, in `build/fast`), its checks `make fast-scan-flush`, `fast-xsim`, `fast-port-registers`, `fast-check-reset-fanout`, `fast-check-constraints`, `fast-pin-check`, `fast-check-floorplan`, `fast-spare-reach`, `fast-macro-clock-pins`, `fast-hold-buffers`, `fast-views` (each with a `-cases` target for its bad input) and `fast-ir-points`, `make fast-bank-picture`, and `make bench`. Build products go to `build/`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, and the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
