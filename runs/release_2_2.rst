@@ -112,6 +112,8 @@ This was a reading of the built files, not a check of the project's.
 
 CI (``.ci/run`` with an empty ``HOME`` and ``CI_JOBS=4``) on a fresh clone of commit d3a35b2, beside the start of the run above: 8 passed, 0 failed, in 677 s.
 
+The same command ran again on a fresh clone of commit 9924934, which changes only documents after d3a35b2, from 18:56 to 20:44 (UTC), and exited 0: SIGNOFF PASS on the speed grade (30), the base (29) and the ECO (30) under the release bars, the same DEF sums, every sign-off figure equal to the first run's but the simulation times (15.2 s grade, 16.7 s base, 18.6 s ECO), the same point-fed drops, and every project script passed. CI on a fresh clone of 9924934 (empty ``HOME``, ``CI_JOBS=4``): 8 passed, 0 failed, in 582 s.
+
 What failed or was not checked
 ------------------------------
 
